@@ -1,0 +1,651 @@
+=====================================
+Santolina-QEC Design Specification
+=====================================
+
+1. Design
+=========
+
+Santolina-QEC corrects the quadrature error of one receive path of a
+wideband direct-conversion transceiver. Samples from the decimator pass
+through a widely-linear polyphase FIR and leave with a constant latency of
+six cycles. In the background, blocks of corrected samples are captured, the
+image correlation is measured in up to 32 sub-band pairs, per-band image
+coefficients are solved, and a tap correction is applied to the FIR. The
+chip places four copies, one for each receive path.
+
+The block is one flat ASAP7 hard macro, top module and sign-off level
+``santolina``, at 1.0 GHz (clk_core) with a 500 MHz configuration clock
+(clk_cfg). It holds about 50,000 standard cells (estimate) and six SRAM
+macros. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also
+at FF.
+
+The tap count N is the parameter ``TAPS`` in ``rtl/qec_pkg.sv``. It is
+planned at 3 and is set within 2 to 4 from the cell count of the first
+synthesis. Every figure below that depends on N is given for N = 3 unless
+it says otherwise.
+
+2. Units
+========
+
+The units below are instantiated once in the top. Memories, clock gates and
+synchronizers sit behind wrappers of their own.
+
+.. table:: Units
+
+   ============  ===========  =====================  ==================================================
+   Unit          Instance     Clock                  Function
+   ============  ===========  =====================  ==================================================
+   FIR           u_fir        clk_core, FIR gate     Delay line, N active and N shadow taps, products,
+                                                     rounding and saturation, output word index
+   Capture       u_capture    clk_core, sweep gate   Ping-pong block writes into two capture buffers
+   Engine        u_engine     clk_core, sweep gate   Update control, twiddle table, rotators, bin
+                                                     integrators, product unit, statistics sets
+   Solver        u_solver     clk_core, solve gate   Reciprocal, coefficients, matrix multiply,
+                                                     tap update, matrix and coefficient memories
+   Registers     u_regs       clk_cfg and clk_core   AXI4-Lite slave, register file, transfers to
+                                                     the core domain
+   Clocking      u_clocking   both                   Unit and SRAM clock gates, reset synchronizers,
+                                                     always-on enable logic
+   ============  ===========  =====================  ==================================================
+
+3. Number Formats
+=================
+
+3.1 Samples
+-----------
+
+A sample word on sample_in_data and sample_out_data carries two complex
+samples. Sample 0 is the earlier one. Every field is 12-bit two's complement.
+
+.. table:: Sample word
+
+   =======  =====
+   Bits     Field
+   =======  =====
+   11:0     I0
+   23:12    Q0
+   35:24    I1
+   47:36    Q1
+   =======  =====
+
+The stream index counts samples, so word m carries x[2m] and x[2m+1], with
+x = I + jQ.
+
+3.2 Taps
+--------
+
+Tap w_k (k < N) is complex with 10-bit two's-complement parts W_k.re and
+W_k.im, and stands for w_k = W_k / 1024, a range of -0.5 to +0.499.
+
+3.3 Other formats
+-----------------
+
+The formats below are fixed by the reference model (``model/qec_model.py``)
+and by the sections that follow.
+
+.. table:: Internal formats
+
+   =====================  =============================  ==========================
+   Quantity               Width                          Scale
+   =====================  =============================  ==========================
+   Twiddle part           12-bit signed                  1024 = 1.0
+   Rotated sample part    15-bit signed                  sample x twiddle / 512
+   Bin integrator         22-bit signed, saturating      sum of rotated samples
+   Statistics entry       64-bit signed                  integer products
+   Coefficient part       32-bit signed                  2^30 = 1.0
+   Matrix entry           16-bit signed                  2^14 = 1.0
+   Tap part               10-bit signed                  2^10 = 1.0
+   =====================  =============================  ==========================
+
+4. FIR
+======
+
+4.1 Function
+------------
+
+For every sample n the FIR computes
+
+   y[n] = x[n] + sum over k < N of w_k conj(x[n - k])
+
+for both samples of a word in the same clock. With W = Wr + jWi and
+x = xr + jxi, the sums are formed exactly in integers:
+
+   Sr = sum over k of (Wr_k xr[n-k] + Wi_k xi[n-k])
+
+   Si = sum over k of (Wi_k xr[n-k] - Wr_k xi[n-k])
+
+and the outputs are rounded half up and saturated to 12 bits:
+
+   yr = sat12((1024 xr[n] + Sr + 512) >> 10)
+
+   yi = sat12((1024 xi[n] + Si + 512) >> 10)
+
+where >> is an arithmetic shift (floor) and sat12 clamps to -2048 and +2047.
+Earlier samples are those of earlier valid words. A word with
+sample_in_valid low is not a sample and does not move the delay line.
+
+The delay line is cleared by a core reset and while receive is disabled, so
+the first word after either sees zeros as its earlier samples.
+
+4.2 Pipeline and latency
+------------------------
+
+The pipeline has six register stages, and every stage moves each clock,
+so the latency is constant at 6 cycles. A word sampled at the input pins on
+rising edge t is presented on the output pins after rising edge t + 5 and is
+sampled by the channelizer on edge t + 6. The requirement allows 8 cycles,
+and the two spare cycles are kept for wire transport to the east edge.
+
+.. table:: FIR pipeline
+
+   =====  ===============================================================
+   Stage  Work
+   =====  ===============================================================
+   0      Input register at the west pins (valid forced low while
+          receive is disabled or the core is in reset)
+   1      Booth partial products of the current and earlier samples with
+          the recoded active taps
+   2      Carry-save reduction of the 2N products of each output part
+          with the aligned 1024 x[n] and the rounding constant
+   3      Final carry-propagate add
+   4      Saturation to 12 bits
+   5      Output register at the east pins
+   =====  ===============================================================
+
+Each output part takes N products for each of its two terms, so the FIR
+forms 2 x 2 x 2N = 24 real 12 x 10 products a clock at N = 3.
+
+4.3 Taps and commit
+-------------------
+
+The FIR holds N active and N shadow taps. The active taps are kept in
+recoded (radix-4 Booth) form beside their plain value. The solver, or
+software through the TAP registers, writes the shadow taps one at a time.
+A commit copies all shadow taps to the active taps in one clock, recoded
+form included. Every word that enters stage 1 after the commit edge uses the
+new taps in both phases, and every word before it uses the old taps in both
+phases, so no output word mixes two tap sets.
+
+4.4 Output word index
+---------------------
+
+The FIR counts valid output words from 0 after each core reset and passes
+the low six bits of the count with each word to the capture. The count is
+the output word index used in section 5.
+
+5. Capture
+==========
+
+A capture block is 256 consecutive valid output words, 512 samples, written
+into one capture buffer (fakeram_256x64) at addresses 0 to 255. A buffer
+word holds the sample word in bits 47:0 and zero in bits 63:48.
+
+An update captures B x 2^a blocks, where B is the band count and 2^a the
+averaging factor (section 7). The first block starts at the first output
+word whose index is a multiple of 64 and that reaches the capture after the
+engine has taken the start. The later blocks follow without gaps in the
+word index, so block j of the update holds words W0 + 256 j to
+W0 + 256 j + 255. The alignment to 64 words lets a testbench predict W0
+exactly, because the start reaches the engine at most 12 clk_core cycles
+after the write of CMD.START is accepted (the W handshake), and costs at
+most 63 cycles of the update budget.
+
+Blocks go to buffer 0 and buffer 1 in turn, starting with buffer 0 for each
+update. The engine starts reading a full buffer on the clock after its last
+word is written and reads one word a clock. Capture writes at most one word
+a clock, so it returns to that buffer no earlier than 256 clocks later, one
+clock after the engine's last read. The two never access one buffer in the
+same clock. Gaps in sample_in_valid only slow the capture.
+
+6. Correlation Engine
+=====================
+
+6.1 Twiddles
+------------
+
+The twiddle table holds a quarter wave
+
+   Q[m] = floor(1024 sin(2 pi m / 512) + 0.5),   m = 0 to 128
+
+and gives, for a phase index p from 0 to 511 with quadrant q = p >> 7 and
+r = p & 127,
+
+   S[p] = Q[r], Q[128 - r], -Q[r], -Q[128 - r] for q = 0, 1, 2, 3
+
+   C[p] = S[(p + 128) mod 512]
+
+6.2 Rotation and integration
+----------------------------
+
+Band k (k < B) uses block k of a sweep and the bin b = 8k + 4 of a 512-point
+grid. For sample n of the block (n = 0 to 511, two a clock) the phase index
+is p = (b n) mod 512 and the twiddle is t = tr + j ti with tr = C[p] and
+ti = -S[p]. Four real products serve both directions:
+
+   A = xr tr,  B = xi ti,  C = xr ti,  D = xi tr
+
+and the rotated parts are
+
+   plus bin (x t):         P.re = A - B,  P.im = C + D
+
+   minus bin (x conj(t)):  M.re = A + B,  M.im = D - C
+
+each rounded half up as rnd(v) = (v + 256) >> 9. The four bin integrators
+(plus real and imaginary, minus real and imaginary) start at zero with each
+block. On each clock every integrator adds the rounded parts of both samples
+of the word and saturates once:
+
+   acc = sat22(acc + rnd(v[2i]) + rnd(v[2i + 1]))
+
+where sat22 clamps to -2^21 and 2^21 - 1. This add and saturation sit in one
+clock and are not pipelined, because the next word needs the result. After
+the block, X+ = a + jb is the plus integrator pair and X- = c + jd the minus
+pair.
+
+6.3 Products and statistics
+---------------------------
+
+One shared 22 x 22 multiplier forms eight products over eight clocks, and
+the four statistics of the band are
+
+   cross.re = a c - b d,   cross.im = a d + b c,   P+ = a^2 + b^2,
+   P- = c^2 + d^2
+
+They are written to the filling statistics set at addresses 4k, 4k + 1,
+4k + 2 and 4k + 3, in that order, as 64-bit two's-complement values. The
+first sweep of an update writes them, and each later sweep of the same
+update reads the entry and writes the sum (read-modify-write). The sums stay
+below 2^51 in magnitude, so no entry overflows.
+
+The products and statistics writes of band k overlap the integration of
+band k + 1, which starts on the next block.
+
+6.4 Statistics sets and swap
+----------------------------
+
+Two statistics sets (fakeram7_128x64 each) are double-buffered. The engine
+fills one while the solver reads the other. When the last band of the last
+sweep of an update has been written, the sets swap and the solver starts on
+the completed set. If the solver were still busy the swap would wait for it,
+which section 9 shows never happens.
+
+7. Update Control
+=================
+
+An update is one group of 2^a sweeps of B bands each, followed by a solve
+and, when enabled, a tap commit. B (1 to 32), a (0 to 7), the step s (0 to
+15) and COMMIT_EN are taken from the registers when the update starts and
+held until it ends, so a register write during an update takes effect with
+the next one.
+
+An update starts when CMD.START is written, or at once when CTRL.LOOP is 1,
+in both cases only while receive is enabled and the engine is idle. A
+start written while the engine is busy or receive is disabled is dropped.
+The engine is idle again once its sets have swapped, so in loop mode the
+next update captures while the solver still works on the last one.
+
+8. Solver
+=========
+
+8.1 Coefficients
+----------------
+
+For each band k < B the solver reads cross.re, cross.im, P+ and P- from the
+completed set and forms D = P+ + P-, an unsigned value below 2^53. For
+D = 0 the coefficient is c_k = 0. Otherwise the shared reciprocal works as
+follows, all in unsigned integers:
+
+#. e is the index of the most significant one of D, so 2^e <= D < 2^(e+1).
+#. The mantissa is m = D >> (e - 15) for e >= 15, else D << (15 - e), so
+   2^15 <= m < 2^16.
+#. The seed is r0 = SEED[(m >> 9) & 63], with
+   SEED[i] = floor(2^31 / (2^15 + 512 i + 256)).
+#. One Newton-Raphson step gives t = 2^32 - m r0 and r1 = (r0 t) >> 31.
+
+Each cross part v is normalized to n(v) = v << (30 - e) for e <= 30, else
+v >> (e - 30) (arithmetic), and the coefficient part, in units of 2^-30, is
+
+   c = (-(n(v) r1) + 2^15) >> 16
+
+which approximates -cross / D. Its magnitude stays below 2^31 because
+|cross| <= D / 2. For every band k from B to 31 the solver sets c_k = 0.
+
+8.2 Coefficient memory
+----------------------
+
+The coefficient memory (fakeregfile_64x64) holds two sets of 32 entries.
+Set s occupies addresses 32 s to 32 s + 31, and entry k holds c_k.re in bits
+31:0 and c_k.im in bits 63:32. Updates write the sets alternately, starting
+with set 0 after a core reset. Every update writes all 32 entries, zeros
+included, so no later read sees an unwritten entry. SET_COUNT increments
+when the last entry of a set is written, and readback uses set
+(SET_COUNT - 1) mod 2.
+
+8.3 Tap correction
+------------------
+
+The fitting matrix (fakeram7_256x32) holds 2N rows of 64 signed 16-bit
+entries, two a word. Row r lies at words 32 r to 32 r + 31, and word 32 r + j
+holds M[r][2j] in bits 15:0 and M[r][2j + 1] in bits 31:16. With
+c_2k = c_k.re and c_2k+1 = c_k.im, the solver forms for each tap part
+r < 2N
+
+   acc_r = sum over j < 64 of M[r][j] c_j
+
+exactly, then scales it by the step s with round half up,
+
+   delta_r = (acc_r + 2^(33 + s)) >> (34 + s)
+
+and adds it to the active tap with saturation to 10 bits. Part r = 2k is
+W_k.re and r = 2k + 1 is W_k.im. The new taps are written to the shadow
+taps and committed in one clock (section 4.3). With COMMIT_EN clear the
+update ends after the coefficients and leaves the taps unchanged.
+UPDATE_COUNT increments when an update ends.
+
+8.4 Solver schedule
+-------------------
+
+The solver takes one band every 2N clocks (4 clocks when 2N < 4). In that
+time it reads the four statistics of band k and the 2N matrix words
+32 r + k, and its pipeline forms c_k and adds M[r][2k] c_k.re +
+M[r][2k + 1] c_k.im to the 2N accumulators. Bands from B to 31 take one
+clock each, for the zero write.
+
+9. Update Budget
+================
+
+The sweep and tap update must take at most 256 B + 800 clk_core cycles,
+8,992 at 32 bands. The schedule below is derived for N = 3, B = 32 and
+a = 0, from the START write to the commit. The testbench measures it.
+
+.. table:: Update budget at 32 bands
+
+   ===============================================  ======
+   Step                                             Cycles
+   ===============================================  ======
+   START through the clock-domain transfer          12
+   Wait for the 64-word boundary, worst case        63
+   First block captured                             256
+   32 bands, one block each, capture overlapped     8,192
+   Last band's products and statistics writes       20
+   Solver, 32 bands at 6 clocks, plus latency       212
+   Tap update, shadow writes and commit             10
+   Total, against 8,992                             8,765
+   ===============================================  ======
+
+In loop mode the next update finishes a group no sooner than 512 cycles
+after the swap (one block captured and one integrated), while the solver
+needs at most 32 x 2N + 20 = 212 cycles, so the swap never waits.
+
+10. Clocks, Resets and Modes
+============================
+
+10.1 Clocks
+-----------
+
+The two clocks are listed below. clk_cfg is clk_core divided by two in the
+chip's clock controller, with rising edges aligned at the pins, and the two
+are timed as synchronous.
+
+.. table:: Clocks
+
+   ========  ========  =======  =======  =====================
+   Clock     Port      func     shift    Domain
+   ========  ========  =======  =======  =====================
+   clk_core  clk_core  1.0 ns   10 ns    datapath, memories
+   clk_cfg   clk_cfg   2.0 ns   10 ns    registers, AXI4-Lite
+   ========  ========  =======  =======  =====================
+
+Every transfer between the domains is a timed single-cycle path. Levels are
+held for at least two core cycles. Events cross as toggles in both
+directions, so that neither side counts an event twice or misses one.
+
+10.2 Clock gates
+----------------
+
+Each unit branch has one clock gate (ICG cell behind ``qec_clock_gate``)
+near the trunk. Every enable includes the synchronized core reset, so each
+register sees its reset. The enables are listed below.
+
+.. table:: Clock gate enables
+
+   ===============  ====================================================
+   Gate             Enable (each ORed with the synchronized core reset)
+   ===============  ====================================================
+   FIR              receive enabled in this or the last clock, or a
+                    valid bit in the pipeline
+   Taps             receive enabled, a shadow write or a commit
+   Capture, engine  update active (sweep gate)
+   Solver           solve active
+   Capture buffers  capture writing or engine reading that buffer
+   Statistics sets  engine or solver accessing that set
+   Matrix           solver active or a pending register access
+   Coefficients     read clock: a pending register access; write clock:
+                    solver active
+   ===============  ====================================================
+
+Register banks with a load enable get clock gates inferred in synthesis.
+The test enable of every clock gate is scan_en. In idle (receive disabled,
+engine parked, clk_cfg running) only the clock trunk, the always-on enable
+logic and the clk_cfg domain toggle.
+
+10.3 Resets
+-----------
+
+rst_core_n and rst_cfg_n are active low and may assert at any time. Each is
+synchronized by two flip-flops on its own clock and stretched, so the
+internal reset lasts at least four cycles of its clock and ends between 3
+and 5 cycles after the first edge that samples the pin high. Every flip-flop
+uses its domain's internal reset synchronously. Each domain's internal reset
+reaches the other domain as a timed level.
+
+A core reset alone returns every core register to its reset value: the FIR
+pipeline (sample_out_valid low), delay line and taps (all zero), the
+capture, engine and solver (idle), UPDATE_COUNT and SET_COUNT (zero) and the
+output word index. SRAM contents are kept, and coefficient readback returns
+zero until the next set is complete. The cfg registers keep their values.
+
+A cfg reset alone returns CTRL, CONFIG and the readback holding register to
+their reset values, so receive is disabled (section 10.4). The core keeps
+its taps, counts and memories, and a solve already started completes.
+
+While either internal reset is asserted, both ends of every toggle pair are
+cleared and events in flight are dropped. No port accepts a transfer while
+the logic behind it is in reset. Samples are dropped with sample_out_valid
+low during a core reset. The AXI ready outputs stay low during a cfg reset.
+An AXI access to a core resource during a core reset, or pending across
+one, completes with SLVERR.
+
+10.4 Receive disable and enable
+-------------------------------
+
+Clearing CTRL.RX_EN stops the FIR. Stage 0 forces valid low from the next
+clock, so sample_out_valid falls within 6 cycles and no word is repeated,
+and the FIR gate closes once the pipeline is empty. The delay line is
+cleared. An update in its capture or integration phase is abandoned and
+its partial statistics set is not swapped, while a solve already started
+completes and commits. Setting RX_EN again restarts the FIR with the same
+latency, and a new update needs a new start.
+
+10.5 Modes
+----------
+
+The two modes are func (scan_en held at 0) and shift (scan_en held at 1,
+100 MHz on both clock ports). Full scan uses 16 chains of balanced length,
+stitched by location after global placement. clk_cfg flip-flops form chains
+of their own or meet a lockup latch where a chain changes clock, and no
+chain ends on the first stage of a synchronizer.
+
+11. Unit Interfaces
+===================
+
+The signals between units are listed below. All are in the clk_core domain
+except the register file's levels, which are clk_cfg registers read by the
+core as timed single-cycle paths. rst is the internal core reset, active
+high and synchronous.
+
+.. table:: Signals between units
+
+   =====================  ======  ======  ==========  ==========================================
+   Signal                 Width   From    To          Meaning
+   =====================  ======  ======  ==========  ==========================================
+   rx_enable              1       regs    all         CTRL.RX_EN as a core-side level
+   loop_enable            1       regs    engine      CTRL.LOOP
+   commit_enable          1       regs    engine      CTRL.COMMIT_EN
+   bands_m1               5       regs    engine      CONFIG.BANDS_M1
+   average_log2           3       regs    engine      CONFIG.AVG_LOG2
+   step                   4       regs    engine      CONFIG.STEP
+   start                  1       regs    engine      CMD.START pulse, one clock
+   word_valid             1       fir     capture     Output register valid
+   word_data              48      fir     capture     Output register data
+   word_index             6       fir     capture     Low bits of the output word index
+   active_taps            20N     fir     solver,     {W.im, W.re} per tap, tap 0 lowest
+                                          regs
+   tap_write              1       solver  fir         Shadow tap write (ORed with regs' own)
+   tap_index              2       solver  fir         Shadow tap number
+   tap_value              20      solver  fir         {W.im, W.re}
+   tap_commit             1       solver  fir         Commit pulse (ORed with regs' own)
+   fir_busy               1       fir     clocking    A valid bit in the pipeline
+   capture_start          1       engine  capture     Arm at the next 64-word boundary
+   capture_blocks         12      engine  capture     Blocks to capture, B x 2^a
+   capture_abort          1       engine  capture     Abandon the update
+   block_done             1       capture engine      Last word of a block written
+   block_buffer           1       capture engine      Buffer holding that block
+   buffer_read            1       engine  capture     Capture buffer read enable
+   buffer_select          1       engine  capture     Buffer to read
+   buffer_address         8       engine  capture     Word to read
+   buffer_data            64      capture engine      Read data, one clock after the read
+   update_active          1       engine  clocking    Sweep gate enable
+   solve_start            1       engine  solver      Completed set ready, one clock
+   update_bands_m1        5       engine  solver      B - 1 of this update
+   update_step            4       engine  solver      s of this update
+   update_commit          1       engine  solver      COMMIT_EN of this update
+   stats_read             1       solver  engine      Statistics read enable
+   stats_address          7       solver  engine      Entry to read, completed set
+   stats_data             64      engine  solver      Read data, one clock after the read
+   solve_active           1       solver  clocking    Solve gate enable
+   set_count              16      solver  regs        SET_COUNT
+   update_count           16      solver  regs        UPDATE_COUNT
+   memory_request         1       regs    solver      Matrix or coefficient access, one clock
+   memory_write           1       regs    solver      Write (matrix only)
+   memory_coefficient     1       regs    solver      1 for the coefficient memory
+   memory_address         8       regs    solver      Matrix word, or coefficient entry (5:0)
+   memory_wdata           32      regs    solver      Write data
+   matrix_rdata           32      solver  regs        Matrix SRAM output, clock after request
+   coefficient_rdata      64      solver  regs        Coefficient SRAM output, clock after request
+   =====================  ======  ======  ==========  ==========================================
+
+The register side presents memory_request only in a clock in which
+solve_active is low, and the SRAM takes it at the end of that clock. The
+solver makes its first memory access in the clock after solve_start, when
+solve_active is already high, so the two never meet. The solver routes the
+request to the macro pins combinationally, because its own clock is gated
+while it is idle.
+
+Every unit has the input ``clk`` (its gated clock) and ``rst``. The SRAM
+clocks and the request bits that open their gates are listed below. A
+request bit is the macro's chip enable for that clock, formed from
+registers, so the gate opens for exactly the edge that takes the access.
+
+.. table:: SRAM clocks and gate requests
+
+   ========  ====================  ===================  ============================
+   Unit      Clock inputs          Request outputs      Macro instance
+   ========  ====================  ===================  ============================
+   capture   clk_buffer0           buffer0_request      u_capture.u_buffer0.u_ram
+             clk_buffer1           buffer1_request      u_capture.u_buffer1.u_ram
+   engine    clk_stats0            stats0_request       u_engine.u_stats0.u_ram
+             clk_stats1            stats1_request       u_engine.u_stats1.u_ram
+   solver    clk_matrix            matrix_request       u_solver.u_matrix.u_ram
+             clk_coef_read         coef_read_request    u_solver.u_coef.u_ram (rclk)
+             clk_coef_write        coef_write_request   u_solver.u_coef.u_ram (wclk)
+   fir       clk_taps              (tap_write or
+                                   tap_commit)
+   ========  ====================  ===================  ============================
+
+The unit gates open on the enables of section 10.2. The sweep gate also
+opens on start and on LOOP with RX_EN, and the solver gate on solve_start,
+so that an idle unit sees the event that wakes it.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The core is sized from the scan-replaced standard-cell area of the first
+synthesis plus the 2,712 um2 of macros, over the 53% starting utilization,
+with a width 1.5 times the height, snapped to the 0.27 um rows and 0.054 um
+sites. The figures of the first synthesis and the resulting outline are
+recorded in section 12.4.
+
+.. table:: Macro areas
+
+   ====================  =====  =================  ========
+   Macro                 Count  Size (um)          Area um2
+   ====================  =====  =================  ========
+   fakeram_256x64        2      16.72 x 42.00      1,404.5
+   fakeram7_128x64       2      16.72 x 21.60      722.3
+   fakeregfile_64x64     1      8.36 x 28.00       234.1
+   fakeram7_256x32       1      8.36 x 42.00       351.1
+   Total                 6                         2,712.0
+   ====================  =====  =================  ========
+
+12.2 Placement of units and macros
+----------------------------------
+
+Samples flow west to east through the FIR band in the south half of the
+core. The background loop runs along the north edge in the opposite
+direction, so the six macros stand in one row there in data-flow order,
+from west to east: matrix, solver logic, coefficients, both statistics
+sets stacked, engine logic, capture buffer 0, capture logic, capture
+buffer 1. The capture buffers face each other across the capture logic
+above the output end of the FIR, so the capture bus never crosses the
+multiplier array. Only the tap broadcast and the low-rate register traffic
+cross the FIR band. The registers and the always-on logic sit along the
+south edge next to the AXI pins.
+
+Macros are never turned by 90 degrees. They are placed flush with the north
+core edge and at least 14 um from one another, so that no short row loses
+its taps, and carry a halo for pin access and hold buffers. Their pins lie
+on one side edge on M4.
+
+12.3 Pins
+---------
+
+The pins are placed by edge as listed below.
+
+.. table:: Pin edges
+
+   ==================================================  =====
+   Ports                                               Edge
+   ==================================================  =====
+   sample_in_valid, sample_in_data                     west
+   sample_out_valid, sample_out_data                   east
+   s_axi_*, clk_core, clk_cfg, rst_core_n, rst_cfg_n,  south
+   scan_en, scan_in, scan_out
+   ==================================================  =====
+
+12.4 Figures of the first synthesis
+-----------------------------------
+
+Recorded from the first synthesis run (runs/).
+
+13. Power Grid
+==============
+
+The grid uses the cell rails on M1 and M2 and a mesh on M8 (horizontal) and
+M9 (vertical), with the supply pins on M9. Below M8 only the straps and via
+stacks that the drop needs are used, so that M3 to M7 stay for signals. The
+SRAMs' M4 supply pins are crossed by macro grid straps. Static drop is
+judged at the workload's power plus 1.5 mW for each capture buffer and
+statistics set and 0.8 mW for the matrix and the coefficient memory, with
+a limit of 3% per rail.
+
+14. Clock Tree
+==============
+
+The clock root is the clk_core pin on the south edge. The trunk runs north,
+the unit and SRAM gates hang on it, and each SRAM clock pin is balanced with
+the register tree rather than left on a macro tree of its own. Insertion
+delay is planned under 300 ps.
