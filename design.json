@@ -5,6 +5,10 @@
     "rtl/qec_clock_gate.sv",
     "rtl/qec_reset_sync.sv",
     "rtl/qec_clocking.sv",
+    "rtl/qec_fir_taps.sv",
+    "rtl/qec_fir_compress.sv",
+    "rtl/qec_fir_product.sv",
+    "rtl/qec_fir_adder.sv",
     "rtl/qec_fir.sv",
     "rtl/qec_capture_buffer.sv",
     "rtl/qec_capture.sv",

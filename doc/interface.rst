@@ -65,13 +65,15 @@ and s_axi_awprot and s_axi_arprot are not present.
 Registers in the cfg domain answer within a few clk_cfg cycles. An access
 to a core resource (CMD, the TAP registers, the matrix and coefficient
 windows) crosses to the core and back, and a matrix access waits while a
-solve is running, at most 230 clk_core cycles.
+solve is running, at most 300 clk_core cycles.
 
 3.1 Responses
 -------------
 
 Every access completes with OKAY except in the cases below, which complete
-with SLVERR and have no effect.
+with SLVERR. An SLVERR access has no effect, with one exception: a write
+to a core resource that the core has already carried out when a core reset
+starts, before its acknowledge has returned, keeps its effect.
 
 .. table:: SLVERR cases
 

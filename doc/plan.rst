@@ -19,10 +19,11 @@ The block is one flat ASAP7 hard macro, top module and sign-off level
 macros. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also
 at FF.
 
-The tap count N is the parameter ``TAPS`` in ``rtl/qec_pkg.sv``. It is
-planned at 3 and is set within 2 to 4 from the cell count of the first
-synthesis. Every figure below that depends on N is given for N = 3 unless
-it says otherwise.
+The tap count N is the parameter ``TAPS`` in ``rtl/qec_pkg.sv``. It was
+planned at 3 and may lie within 2 to 4. The first synthesis gave 43,078
+cells at N = 3 and 47,819 at N = 4, so N is set to 4, the value nearest
+50,000 (runs, record of the tap-count trial). Every figure below that
+depends on N is given for N = 4.
 
 2. Units
 ========
@@ -144,16 +145,17 @@ and the two spare cycles are kept for wire transport to the east edge.
    0      Input register at the west pins (valid forced low while
           receive is disabled or the core is in reset)
    1      Booth partial products of the current and earlier samples with
-          the recoded active taps
-   2      Carry-save reduction of the 2N products of each output part
-          with the aligned 1024 x[n] and the rounding constant
+          the recoded active taps, each product reduced to a carry-save
+          pair in three full-adder levels
+   2      Carry-save reduction of the 2N product pairs of each output
+          part with the aligned 1024 x[n] and the rounding constant
    3      Final carry-propagate add
    4      Saturation to 12 bits
    5      Output register at the east pins
    =====  ===============================================================
 
 Each output part takes N products for each of its two terms, so the FIR
-forms 2 x 2 x 2N = 24 real 12 x 10 products a clock at N = 3.
+forms 2 x 2 x 2N = 32 real 12 x 10 products a clock at N = 4.
 
 4.3 Taps and commit
 -------------------
@@ -345,8 +347,7 @@ UPDATE_COUNT increments when an update ends.
 8.4 Solver schedule
 -------------------
 
-The solver takes one band every 2N clocks (4 clocks when 2N < 4). In that
-time it reads the four statistics of band k and the 2N matrix words
+The solver takes one band every 2N clocks. In that time it reads the four statistics of band k and the 2N matrix words
 32 r + k, and its pipeline forms c_k and adds M[r][2k] c_k.re +
 M[r][2k + 1] c_k.im to the 2N accumulators. Bands from B to 31 take one
 clock each, for the zero write.
@@ -355,7 +356,7 @@ clock each, for the zero write.
 ================
 
 The sweep and tap update must take at most 256 B + 800 clk_core cycles,
-8,992 at 32 bands. The schedule below is derived for N = 3, B = 32 and
+8,992 at 32 bands. The schedule below is derived for N = 4, B = 32 and
 a = 0, from the START write to the commit. The testbench measures it.
 
 .. table:: Update budget at 32 bands
@@ -367,15 +368,15 @@ a = 0, from the START write to the commit. The testbench measures it.
    Wait for the 64-word boundary, worst case        63
    First block captured                             256
    32 bands, one block each, capture overlapped     8,192
-   Last band's products and statistics writes       20
-   Solver, 32 bands at 6 clocks, plus latency       212
+   Last band's products and statistics writes       23
+   Solver, 32 bands at 8 clocks, plus latency       276
    Tap update, shadow writes and commit             10
-   Total, against 8,992                             8,765
+   Total, against 8,992                             8,832
    ===============================================  ======
 
 In loop mode the next update finishes a group no sooner than 512 cycles
 after the swap (one block captured and one integrated), while the solver
-needs at most 32 x 2N + 20 = 212 cycles, so the swap never waits.
+needs at most 32 x 2N + 20 = 276 cycles, so the swap never waits.
 
 10. Clocks, Resets and Modes
 ============================

@@ -5,7 +5,7 @@
 package qec_pkg;
 
   // Tap count, set from the first synthesis (2 to 4)
-  localparam int TAPS = 3;
+  localparam int TAPS = 4;
 
   // Sample and tap widths
   localparam int SAMPLE_WIDTH = 12;

@@ -1,0 +1,166 @@
+// ============================================================================
+// qec_clocking.sv : reset synchronizers and unit clock gates
+// ============================================================================
+
+module qec_clocking (
+  input  logic clk_core,
+  input  logic clk_cfg,
+  input  logic rst_core_n,
+  input  logic rst_cfg_n,
+  input  logic scan_en,
+
+  output logic core_reset,
+  output logic cfg_reset,
+
+  input  logic rx_enable,
+  input  logic loop_enable,
+  input  logic start,
+  input  logic fir_busy,
+  input  logic tap_write,
+  input  logic tap_commit,
+  input  logic update_active,
+  input  logic solve_start,
+  input  logic solve_active,
+
+  input  logic buffer0_request,
+  input  logic buffer1_request,
+  input  logic stats0_request,
+  input  logic stats1_request,
+  input  logic matrix_request,
+  input  logic coef_read_request,
+  input  logic coef_write_request,
+
+  output logic clk_fir,
+  output logic clk_taps,
+  output logic clk_capture,
+  output logic clk_engine,
+  output logic clk_solver,
+  output logic clk_buffer0,
+  output logic clk_buffer1,
+  output logic clk_stats0,
+  output logic clk_stats1,
+  output logic clk_matrix,
+  output logic clk_coef_read,
+  output logic clk_coef_write
+);
+
+  logic rx_enable_last;
+  logic fir_enable;
+  logic taps_enable;
+  logic sweep_enable;
+  logic solver_enable;
+
+  // Reset synchronizers
+  qec_reset_sync u_core_reset (
+    .clk     (clk_core),
+    .reset_n (rst_core_n),
+    .reset   (core_reset)
+  );
+
+  qec_reset_sync u_cfg_reset (
+    .clk     (clk_cfg),
+    .reset_n (rst_cfg_n),
+    .reset   (cfg_reset)
+  );
+
+  // Always-on enable logic
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      rx_enable_last <= 1'b0;
+    end else begin
+      rx_enable_last <= rx_enable;
+    end
+  end
+
+  assign fir_enable    = core_reset || rx_enable || rx_enable_last || fir_busy;
+  assign taps_enable   = core_reset || rx_enable || tap_write || tap_commit;
+  assign sweep_enable  = core_reset || update_active || start || (loop_enable && rx_enable);
+  assign solver_enable = core_reset || solve_active || solve_start;
+
+  // Unit gates
+  qec_clock_gate u_gate_fir (
+    .clk         (clk_core),
+    .enable      (fir_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_fir)
+  );
+
+  qec_clock_gate u_gate_taps (
+    .clk         (clk_core),
+    .enable      (taps_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_taps)
+  );
+
+  qec_clock_gate u_gate_capture (
+    .clk         (clk_core),
+    .enable      (sweep_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_capture)
+  );
+
+  qec_clock_gate u_gate_engine (
+    .clk         (clk_core),
+    .enable      (sweep_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_engine)
+  );
+
+  qec_clock_gate u_gate_solver (
+    .clk         (clk_core),
+    .enable      (solver_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_solver)
+  );
+
+  // Memory gates
+  qec_clock_gate u_gate_buffer0 (
+    .clk         (clk_core),
+    .enable      (buffer0_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_buffer0)
+  );
+
+  qec_clock_gate u_gate_buffer1 (
+    .clk         (clk_core),
+    .enable      (buffer1_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_buffer1)
+  );
+
+  qec_clock_gate u_gate_stats0 (
+    .clk         (clk_core),
+    .enable      (stats0_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_stats0)
+  );
+
+  qec_clock_gate u_gate_stats1 (
+    .clk         (clk_core),
+    .enable      (stats1_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_stats1)
+  );
+
+  qec_clock_gate u_gate_matrix (
+    .clk         (clk_core),
+    .enable      (matrix_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_matrix)
+  );
+
+  qec_clock_gate u_gate_coef_read (
+    .clk         (clk_core),
+    .enable      (coef_read_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_coef_read)
+  );
+
+  qec_clock_gate u_gate_coef_write (
+    .clk         (clk_core),
+    .enable      (coef_write_request),
+    .test_enable (scan_en),
+    .gated_clock (clk_coef_write)
+  );
+
+endmodule
