@@ -7,7 +7,6 @@ module qec_reciprocal (
   input  logic        rst,
   input  logic        in_valid,
   input  logic [52:0] in_value,
-  output logic        out_valid,
   output logic        out_zero,
   output logic [5:0]  out_exponent,
   output logic [15:0] out_reciprocal
@@ -133,6 +132,7 @@ module qec_reciprocal (
     mantissa = 16'((coarse_value << {shift4, shift2, shift1}) >> 7);
   end
 
+  // Exponent and Booth digits of the mantissa
   logic        fine_valid;
   logic        fine_zero;
   logic [5:0]  fine_exponent;
@@ -186,6 +186,7 @@ module qec_reciprocal (
   // 2^32 r0 - m r0^2, modulo 2^47
   // ==========================================================================
 
+  // Booth rows of -(m r0^2) beside 2^32 r0, reduced to three
   row_set_t product_rows;
   row_set_t product_level [4];
 
@@ -233,6 +234,7 @@ module qec_reciprocal (
   // r1 = bits 46:31, carry of the low bits first
   // ==========================================================================
 
+  // Last level and the carry out of bit 30
   logic [46:0] last_sum;
   logic [46:0] last_carry;
   logic        low_carry;
@@ -271,14 +273,6 @@ module qec_reciprocal (
   // ==========================================================================
   // Output, held until the next result
   // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= high_valid;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (high_valid) begin

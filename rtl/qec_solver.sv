@@ -141,6 +141,7 @@ module qec_solver
   logic [3:0] step;
   logic       commit;
 
+  // Solve state
   always_ff @(posedge clk) begin
     if (rst) begin
       solve_active <= 1'b0;
@@ -151,6 +152,7 @@ module qec_solver
     end
   end
 
+  // Update count
   always_ff @(posedge clk) begin
     if (rst) begin
       update_count <= '0;
@@ -159,6 +161,7 @@ module qec_solver
     end
   end
 
+  // Settings of this update
   always_ff @(posedge clk) begin
     if (rst) begin
       last_band <= '0;
@@ -175,7 +178,7 @@ module qec_solver
   // Statistics reads
   // ==========================================================================
 
-  // Power parts, one band every PERIOD cycles from the clock after the start
+  // P+ and P- reads, one band every PERIOD cycles
   logic       power_active;
   logic [2:0] power_phase;
   logic [4:0] power_band;
@@ -202,7 +205,7 @@ module qec_solver
     end
   end
 
-  // Cross parts, the same sequence CROSS_DELAY cycles later
+  // Cross reads, the same sequence CROSS_DELAY cycles later
   logic       launch_active;
   logic [4:0] launch_count;
   logic       launch_fire;
@@ -248,6 +251,7 @@ module qec_solver
     end
   end
 
+  // Sequencer state
   always_ff @(posedge clk) begin
     if (rst) begin
       power_active <= 1'b0;
@@ -307,7 +311,7 @@ module qec_solver
     end
   end
 
-  // Entries stay below 2^53 in magnitude, so the upper bits are not needed
+  // Every entry and D stay below 2^53, so bits 63:53 are not used
   logic [52:0] entry_value;
   logic        unused_stats_bits;
 
@@ -325,6 +329,7 @@ module qec_solver
 
   logic [52:0] power_plus;
 
+  // D = P+ + P-
   always_ff @(posedge clk) begin
     if (entry_valid && entry_kind == 2'd2) begin
       power_plus <= entry_value;
@@ -346,7 +351,6 @@ module qec_solver
     denominator <= power_plus + entry_value;
   end
 
-  logic        reciprocal_valid;
   logic        reciprocal_zero;
   logic [5:0]  reciprocal_exponent;
   logic [15:0] reciprocal_value;
@@ -356,7 +360,6 @@ module qec_solver
     .rst            (rst),
     .in_valid       (denominator_valid),
     .in_value       (denominator),
-    .out_valid      (reciprocal_valid),
     .out_zero       (reciprocal_zero),
     .out_exponent   (reciprocal_exponent),
     .out_reciprocal (reciprocal_value)
@@ -366,9 +369,6 @@ module qec_solver
   logic        band_zero;
   logic [5:0]  band_shift;
   logic [26:0] band_selects;
-  logic        unused_reciprocal_valid;
-
-  assign unused_reciprocal_valid = reciprocal_valid;
 
   always_ff @(posedge clk) begin
     if (fetch_valid && fetch_kind == 2'd0) begin
@@ -389,6 +389,7 @@ module qec_solver
   logic        coarse_zero;
   logic [37:0] coarse_value;
 
+  // Shift by the multiple of 8
   assign cross_entry = entry_valid && !entry_kind[1];
   assign coarse_full = 38'((entry_value << {band_shift[5:3], 3'd0}) >> 15);
 
@@ -412,6 +413,7 @@ module qec_solver
   logic        normal_zero;
   logic [30:0] normal_value;
 
+  // Shift by the rest
   assign normal_full = 31'((coarse_value << band_shift[2:0]) >> 7);
 
   always_ff @(posedge clk) begin
@@ -432,6 +434,7 @@ module qec_solver
   // Coefficient part, c = (2^15 - n(v) r1) >> 16
   // ==========================================================================
 
+  // Booth rows of -(n r1) + 2^15, reduced to three
   row_set_t scale_rows;
   row_set_t scale_level [4];
 
@@ -503,6 +506,7 @@ module qec_solver
     round_carry_in  <= scale_low_carry;
   end
 
+  // Rounded part, zero for D = 0
   assign scale_result = round_zero ? '0 : round_sum + round_carry + 32'(round_carry_in);
 
   // ==========================================================================
@@ -570,6 +574,7 @@ module qec_solver
   // Matrix reads, word 32 r + k for every part r
   // ==========================================================================
 
+  // Read sequencer
   logic       matrix_enable;
   logic [2:0] matrix_part;
   logic [4:0] matrix_band;
@@ -594,6 +599,7 @@ module qec_solver
     end
   end
 
+  // Read tags
   logic [31:0] matrix_read_data;
   logic        word_arriving;
   logic [2:0]  word_arriving_part;
@@ -634,6 +640,7 @@ module qec_solver
     end
   end
 
+  // SRAM data register
   always_ff @(posedge clk) begin
     if (word_arriving) begin
       word <= matrix_read_data;
@@ -673,6 +680,7 @@ module qec_solver
     digit_imaginary <= 24'(booth_encode(18'(signed'(word[2*MATRIX_WIDTH-1:MATRIX_WIDTH])), 1'b0));
   end
 
+  // Booth rows of both products, reduced to four
   row_set_t product_rows;
   row_set_t product_level [4];
 
@@ -716,6 +724,7 @@ module qec_solver
     end
   end
 
+  // Accumulators, merged with the products
   logic [26:0]          accumulator_low [PARTS];
   logic [25:0]          accumulator_high [PARTS];
   row_set_t             merge_rows;
@@ -836,6 +845,7 @@ module qec_solver
   logic signed [19:0]           shift_value;
   logic signed [TAP_WIDTH-1:0]  shift_tap;
 
+  // Step shift
   assign shift_full = signed'(final_value) >>> step;
 
   always_ff @(posedge clk) begin
@@ -859,6 +869,7 @@ module qec_solver
   logic [2:0]         sum_part;
   logic signed [19:0] sum_value;
 
+  // New tap part before saturation
   assign sum_full = {{10{shift_tap[TAP_WIDTH-1]}}, shift_tap, 1'b0} + {shift_value[19], shift_value} + 21'sd1;
   assign sum_half = 20'(sum_full >>> 1);
 
@@ -876,6 +887,7 @@ module qec_solver
     sum_value <= sum_half;
   end
 
+  // Saturation to 10 bits
   logic [TAP_WIDTH-1:0] saturated;
   logic [TAP_WIDTH-1:0] saturated_real;
 
@@ -912,6 +924,7 @@ module qec_solver
     end
   end
 
+  // End flags
   logic taps_done;
 
   always_ff @(posedge clk) begin
@@ -952,6 +965,7 @@ module qec_solver
     coef_pin_read = memory_request && memory_coefficient;
   end
 
+  // Matrix and coefficient memories
   qec_matrix_memory u_matrix (
     .clk        (clk_matrix),
     .enable     (matrix_pin_enable),
