@@ -1,0 +1,70 @@
+# ============================================================================
+# santolina.toml : sign-off configuration of the santolina macro
+# ============================================================================
+
+include = "signoff/santolina.limits.toml"
+design  = "design.json"
+patience = 4
+
+# clk_cfg is clk_core divided by two in the chip's clock controller, with
+# rising edges aligned at the pins, so the two are timed as synchronous.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# ----------------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/santolina/base/1_synth.v"
+odb   = "build/flow/results/asap7/santolina/base/6_final.odb"
+gds   = "build/flow/results/asap7/santolina/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/santolina.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/santolina.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and their plain-overwrite models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/sram/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/sram/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/sram/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/sram/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "reset pins from the chip's reset controller, each synchronized by two flip-flops on its own clock"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+to_ns    = "idle_start_ns"

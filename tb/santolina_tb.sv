@@ -1,0 +1,2020 @@
+// ============================================================================
+// santolina_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module santolina_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ID_ADDR           = 12'h000;
+  localparam logic [11:0] CTRL_ADDR         = 12'h004;
+  localparam logic [11:0] CONFIG_ADDR       = 12'h008;
+  localparam logic [11:0] CMD_ADDR          = 12'h00C;
+  localparam logic [11:0] STATUS_ADDR       = 12'h010;
+  localparam logic [11:0] UPDATE_COUNT_ADDR = 12'h014;
+  localparam logic [11:0] SET_COUNT_ADDR    = 12'h018;
+  localparam logic [11:0] TAP_ADDR          = 12'h020;
+  localparam logic [11:0] MATRIX_ADDR       = 12'h400;
+  localparam logic [11:0] COEF_ADDR         = 12'h800;
+
+  localparam logic [31:0] RX_EN     = 32'h1;
+  localparam logic [31:0] LOOP      = 32'h2;
+  localparam logic [31:0] COMMIT_EN = 32'h4;
+
+  localparam logic [31:0] START  = 32'h1;
+  localparam logic [31:0] COMMIT = 32'h2;
+
+  localparam logic [31:0] STATUS_UPDATE     = 32'h1;
+  localparam logic [31:0] STATUS_SOLVE      = 32'h2;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
+  localparam logic [31:0] STATUS_SET_VALID  = 32'h8;
+
+  localparam logic [31:0] CONFIG_FIELDS = 32'h000F_071F;
+  localparam logic [31:0] CONFIG_RESET  = 32'h0000_001F;
+  localparam logic [23:0] ID_CODE       = 24'h514543;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int LATENCY     = 6;
+  localparam int RX_SETTLE   = 4;
+  localparam int CFG_SETTLE  = 16;
+  localparam int AXI_TIMEOUT = 1000;
+  localparam int MAX_ERRORS  = 10;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk_core         = 1'b0;
+  logic        clk_cfg          = 1'b0;
+  logic        rst_core_n       = 1'b0;
+  logic        rst_cfg_n        = 1'b0;
+  logic        sample_in_valid  = 1'b0;
+  logic [47:0] sample_in_data   = '0;
+  logic        sample_out_valid;
+  logic [47:0] sample_out_data;
+  logic [11:0] s_axi_awaddr     = '0;
+  logic        s_axi_awvalid    = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata      = '0;
+  logic [3:0]  s_axi_wstrb      = '0;
+  logic        s_axi_wvalid     = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready     = 1'b0;
+  logic [11:0] s_axi_araddr     = '0;
+  logic        s_axi_arvalid    = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready     = 1'b0;
+  logic        scan_en          = 1'b0;
+  logic [15:0] scan_in          = '0;
+  logic [15:0] scan_out;
+
+  santolina dut (
+    .clk_core         (clk_core),
+    .clk_cfg          (clk_cfg),
+    .rst_core_n       (rst_core_n),
+    .rst_cfg_n        (rst_cfg_n),
+    .sample_in_valid  (sample_in_valid),
+    .sample_in_data   (sample_in_data),
+    .sample_out_valid (sample_out_valid),
+    .sample_out_data  (sample_out_data),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  real    period_ns      = 1.0;
+  bit     clocks_on      = 1'b0;
+  longint cycle          = 0;
+  longint watchdog_limit = 200000;
+  string  test_name      = "";
+  string  cases_dir      = "tests/cases";
+  int     errors         = 0;
+  int     taps           = 3;
+  bit     rx_enabled     = 1'b0;
+  bit     verbose        = 1'b0;
+
+  realtime axi_mark         = -1.0;
+  realtime last_w_time      = 0.0;
+  realtime last_r_time      = 0.0;
+  int      last_w_index     = -1;
+  bit      axi_backpressure = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s (%0.3f ns, cycle %0d)", message, $realtime, cycle);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d failures", errors);
+      $fatal(1, "santolina_tb: too many failures");
+    end
+  endfunction
+
+  function automatic void abort(string message);
+    errors++;
+    $display("BENCH FAIL %s (%0.3f ns, cycle %0d)", message, $realtime, cycle);
+    $fatal(1, "santolina_tb: %s", message);
+  endfunction
+
+  // Two xorshift generators with fixed seeds keep the traffic and the bus
+  // timing independent of each other and of any simulator reseeding.
+  longint unsigned traffic_state = 64'h9E37_79B9_7F4A_7C15;
+  longint unsigned bench_state   = 64'hD1B5_4A32_D192_ED03;
+
+  function automatic int unsigned traffic_rand();
+    traffic_state ^= traffic_state << 13;
+    traffic_state ^= traffic_state >> 7;
+    traffic_state ^= traffic_state << 17;
+    return traffic_state[31:0] ^ traffic_state[63:32];
+  endfunction
+
+  function automatic int unsigned bench_rand();
+    bench_state ^= bench_state << 13;
+    bench_state ^= bench_state >> 7;
+    bench_state ^= bench_state << 17;
+    return bench_state[31:0] ^ bench_state[63:32];
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    #(period_ns);
+    clocks_on = 1'b1;
+    forever begin
+      clk_core = 1'b1;
+      clk_cfg  = 1'b1;
+      #(period_ns / 2);
+      clk_core = 1'b0;
+      #(period_ns / 2);
+      clk_core = 1'b1;
+      clk_cfg  = 1'b0;
+      #(period_ns / 2);
+      clk_core = 1'b0;
+      #(period_ns / 2);
+    end
+  end
+
+  // Bench actions sit a quarter period after a rising edge, core-side
+  // sampling on the falling edge and bus sampling a quarter period before the
+  // next clk_cfg edge, so nothing the bench does coincides with a design edge.
+  task automatic core_wait(int count);
+    repeat (count) @(posedge clk_core);
+    #(period_ns / 4);
+    if (clk_cfg) axi_mark = $realtime;
+  endtask
+
+  task automatic cfg_wait(int count);
+    repeat (count) @(posedge clk_cfg);
+    #(period_ns / 4);
+    axi_mark = $realtime;
+  endtask
+
+  // ==========================================================================
+  // FIR model
+  // ==========================================================================
+
+  // Tap set: {W.im, W.re} of 10 bits each per tap, tap 0 lowest
+  typedef logic [79:0] tapset_t;
+
+  function automatic int tap_re(tapset_t t, int k);
+    return int'($signed(t[20*k +: 10]));
+  endfunction
+
+  function automatic int tap_im(tapset_t t, int k);
+    return int'($signed(t[20*k+10 +: 10]));
+  endfunction
+
+  function automatic int saturate12(int value, ref int high, ref int low);
+    /* verilator no_inline_task */
+    if (value > 2047) begin
+      high++;
+      return 2047;
+    end
+    if (value < -2048) begin
+      low++;
+      return -2048;
+    end
+    return value;
+  endfunction
+
+  // One output word from the current input word w0 and the two accepted words
+  // before it (w1 the later). Samples 0 to 5 below are x[2m-4] to x[2m+1].
+  function automatic logic [47:0] fir_word(logic [47:0] w0, logic [47:0] w1, logic [47:0] w2,
+                                           tapset_t t, int tap_count, ref int high, ref int low);
+    /* verilator no_inline_task */
+    logic [47:0] words [3];
+    int          xr [6];
+    int          xi [6];
+    int          n, sr, si, yr, yi;
+    logic [47:0] y;
+    words[0] = w2;
+    words[1] = w1;
+    words[2] = w0;
+    for (int i = 0; i < 6; i++) begin
+      xr[i] = int'($signed(words[i/2][24*(i%2) +: 12]));
+      xi[i] = int'($signed(words[i/2][24*(i%2)+12 +: 12]));
+    end
+    y = '0;
+    for (int phase = 0; phase < 2; phase++) begin
+      n  = 4 + phase;
+      sr = 0;
+      si = 0;
+      for (int k = 0; k < tap_count; k++) begin
+        sr += tap_re(t, k) * xr[n-k] + tap_im(t, k) * xi[n-k];
+        si += tap_im(t, k) * xr[n-k] - tap_re(t, k) * xi[n-k];
+      end
+      yr = saturate12((1024 * xr[n] + sr + 512) >>> 10, high, low);
+      yi = saturate12((1024 * xi[n] + si + 512) >>> 10, high, low);
+      y[24*phase +: 12]      = yr[11:0];
+      y[24*phase + 12 +: 12] = yi[11:0];
+    end
+    return y;
+  endfunction
+
+  // ==========================================================================
+  // Sample stream
+  // ==========================================================================
+
+  typedef enum logic [1:0] {STREAM_IDLE, STREAM_FILE, STREAM_RANDOM} stream_mode_t;
+
+  stream_mode_t stream_mode      = STREAM_IDLE;
+  int           stream_density   = 100;
+  bit           stream_quiet     = 1'b0;
+  logic [47:0]  stimulus [$];
+  int           stimulus_next    = 0;
+  int           stream_index     = -1;
+  longint       file_first_cycle = -1;
+  longint       file_last_cycle  = -1;
+  longint       file_first_out   = -1;
+
+  function automatic logic [11:0] random_part();
+    int unsigned r;
+    r = traffic_rand();
+    case (r[31:28])
+      4'h0:    return 12'h7FF;
+      4'h1:    return 12'h800;
+      4'h2:    return 12'h000;
+      4'h3:    return 12'(r[7:0]) - 12'd128;
+      default: return r[11:0];
+    endcase
+  endfunction
+
+  function automatic logic [47:0] random_word();
+    return {random_part(), random_part(), random_part(), random_part()};
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // A record per input word, kept for the latency in a ring
+  typedef struct packed {
+    logic        valid;
+    logic [47:0] data;
+    logic        drop_ok;
+    logic        must_drop;
+    logic [15:0] epoch;
+    logic        from_file;
+  } input_record_t;
+
+  typedef struct {
+    logic [47:0] w0;
+    logic [47:0] w1;
+    logic [47:0] w2;
+    logic [47:0] seen;
+    longint      at;
+  } pending_word_t;
+
+  input_record_t input_ring [16];
+  bit            sb_on          = 1'b0;
+  bit            sb_drop_ok     = 1'b1;
+  bit            sb_must_drop   = 1'b0;
+  int            sb_epoch       = 0;
+  logic [15:0]   sb_last_epoch  = '0;
+  bit            sb_dropped     = 1'b0;
+  logic [47:0]   history1       = '0;
+  logic [47:0]   history2       = '0;
+  tapset_t       model_taps     = '0;
+  bit            tap_pending    = 1'b0;
+  bit            resolve_request = 1'b0;
+  tapset_t       resolve_taps   = '0;
+  pending_word_t pending [$];
+  longint        words_checked  = 0;
+  longint        words_dropped  = 0;
+  longint        file_words_out = 0;
+  int            clamp_high     = 0;
+  int            clamp_low      = 0;
+  int            core_reset_low = 0;
+
+  initial begin
+    for (int i = 0; i < 16; i++) input_ring[i] = '0;
+  end
+
+  function automatic void accept_word(input_record_t record, logic [47:0] seen);
+    logic [47:0] expected;
+    int          high, low;
+    if (sb_dropped || record.epoch != sb_last_epoch) begin
+      history1 = '0;
+      history2 = '0;
+    end
+    if (tap_pending) begin
+      pending.push_back('{w0: record.data, w1: history1, w2: history2, seen: seen, at: cycle});
+    end else begin
+      high = 0;
+      low  = 0;
+      expected = fir_word(record.data, history1, history2, model_taps, taps, high, low);
+      if (seen !== expected)
+        fail($sformatf("sample_out_data 0x%012h, expected 0x%012h (input 0x%012h after 0x%012h 0x%012h, taps 0x%020h)",
+                       seen, expected, record.data, history1, history2, model_taps));
+      clamp_high += high;
+      clamp_low  += low;
+    end
+    history2      = history1;
+    history1      = record.data;
+    sb_dropped    = 1'b0;
+    sb_last_epoch = record.epoch;
+    words_checked++;
+    if (record.from_file) begin
+      file_words_out++;
+      if (file_first_out < 0) file_first_out = cycle;
+    end
+  endfunction
+
+  function automatic void observe_output();
+    input_record_t record;
+    if (!rst_core_n) core_reset_low++;
+    else core_reset_low = 0;
+    if (!sb_on) return;
+    record = input_ring[int'((cycle - longint'(LATENCY)) % 16)];
+    if ($isunknown({sample_out_valid, sample_out_data})) begin
+      fail($sformatf("sample_out_valid %b, sample_out_data 0x%012h not known",
+                     sample_out_valid, sample_out_data));
+      return;
+    end
+    if (core_reset_low >= 6 && sample_out_valid)
+      fail("sample_out_valid high during a core reset");
+    if (sample_out_valid) begin
+      if (!record.valid)
+        fail($sformatf("output word 0x%012h with no input word %0d cycles before",
+                       sample_out_data, LATENCY));
+      else if (record.must_drop)
+        fail($sformatf("input word 0x%012h came out although receive was off or the core in reset",
+                       record.data));
+      else
+        accept_word(record, sample_out_data);
+    end else begin
+      if (sample_out_data != '0)
+        fail($sformatf("sample_out_data 0x%012h while sample_out_valid is low", sample_out_data));
+      if (record.valid) begin
+        if (!record.drop_ok)
+          fail($sformatf("input word 0x%012h did not come out after %0d cycles", record.data, LATENCY));
+        sb_dropped = 1'b1;
+        words_dropped++;
+      end
+    end
+  endfunction
+
+  // Words that may come out with either tap set wait in a queue until the new
+  // set is known. Each must use the old set or the new one in both phases,
+  // with one switch point.
+  function automatic void sb_hold();
+    tap_pending = 1'b1;
+  endfunction
+
+  function automatic void sb_resolve(tapset_t new_taps);
+    logic [47:0] old_word, new_word;
+    int          old_high, old_low, new_high, new_low;
+    bit          switched;
+    switched = 1'b0;
+    foreach (pending[i]) begin
+      old_high = 0; old_low = 0; new_high = 0; new_low = 0;
+      old_word = fir_word(pending[i].w0, pending[i].w1, pending[i].w2, model_taps, taps, old_high, old_low);
+      new_word = fir_word(pending[i].w0, pending[i].w1, pending[i].w2, new_taps, taps, new_high, new_low);
+      if (!switched && pending[i].seen == old_word) begin
+        clamp_high += old_high;
+        clamp_low  += old_low;
+      end else if (pending[i].seen == new_word) begin
+        switched = 1'b1;
+        clamp_high += new_high;
+        clamp_low  += new_low;
+      end else if (switched && pending[i].seen == old_word) begin
+        fail($sformatf("word of cycle %0d uses the old taps after a word with the new taps",
+                       pending[i].at));
+      end else begin
+        fail($sformatf("word of cycle %0d is 0x%012h, old taps give 0x%012h, new taps 0x%012h",
+                       pending[i].at, pending[i].seen, old_word, new_word));
+      end
+    end
+    pending.delete();
+    model_taps  = new_taps;
+    tap_pending = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Core-side sampling and driving
+  // ==========================================================================
+
+  always @(negedge clk_core) begin
+    if (clocks_on) begin
+      input_record_t record;
+      logic          valid;
+      logic [47:0]   data;
+
+      cycle++;
+      if (cycle > watchdog_limit) abort($sformatf("watchdog at cycle %0d", cycle));
+      if (resolve_request) begin
+        sb_resolve(resolve_taps);
+        resolve_request = 1'b0;
+      end
+      observe_output();
+
+      valid        = 1'b0;
+      data         = stream_quiet ? '0 : random_word();
+      stream_index = -1;
+      case (stream_mode)
+        STREAM_FILE: begin
+          if (stimulus_next < stimulus.size()) begin
+            valid        = 1'b1;
+            data         = stimulus[stimulus_next];
+            stream_index = stimulus_next;
+            stimulus_next++;
+            if (file_first_cycle < 0) file_first_cycle = cycle;
+            file_last_cycle = cycle;
+          end
+        end
+        STREAM_RANDOM: valid = (traffic_rand() % 100) < stream_density;
+        default: ;
+      endcase
+
+      record.valid     = valid;
+      record.data      = data;
+      record.drop_ok   = sb_drop_ok;
+      record.must_drop = sb_must_drop;
+      record.epoch     = sb_epoch[15:0];
+      record.from_file = valid && stream_mode == STREAM_FILE;
+      input_ring[int'(cycle % 16)] = record;
+      sample_in_valid = valid;
+      sample_in_data  = data;
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // Drive point: a quarter period after a clk_cfg edge. Back-to-back
+  // accesses start at the drive point where the last one ended.
+  task automatic cfg_align();
+    if ($realtime != axi_mark) begin
+      @(posedge clk_cfg);
+      #(period_ns / 4);
+      axi_mark = $realtime;
+    end
+  endtask
+
+  // One write engine and one read engine run the channels, so that a write
+  // and a read can be issued at once. The tasks below only hand them a request.
+  logic [11:0] write_addr     = '0;
+  logic [31:0] write_data     = '0;
+  logic [3:0]  write_strobe   = '0;
+  int          write_aw_delay = 0;
+  int          write_w_delay  = 0;
+  logic [1:0]  write_result   = '0;
+  bit          write_busy     = 1'b0;
+  logic [11:0] read_addr      = '0;
+  int          read_ar_delay  = 0;
+  logic [31:0] read_result    = '0;
+  logic [1:0]  read_code      = '0;
+  bit          read_busy      = 1'b0;
+
+  initial begin : write_engine
+    bit aw_done, w_done, b_done, aw_hit, w_hit, b_hit;
+    int count;
+    forever begin
+      wait (write_busy);
+      aw_done = 1'b0;
+      w_done  = 1'b0;
+      b_done  = 1'b0;
+      count   = 0;
+      cfg_align();
+      while (!b_done) begin
+        if (!aw_done) begin
+          s_axi_awvalid = count >= write_aw_delay;
+          s_axi_awaddr  = s_axi_awvalid ? write_addr : 12'(bench_rand());
+        end
+        if (!w_done) begin
+          s_axi_wvalid = count >= write_w_delay;
+          s_axi_wdata  = s_axi_wvalid ? write_data : bench_rand();
+          s_axi_wstrb  = s_axi_wvalid ? write_strobe : 4'(bench_rand());
+        end
+        s_axi_bready = axi_backpressure ? (bench_rand() % 3 != 0) : 1'b1;
+
+        #(period_ns * 1.5);
+        aw_hit = s_axi_awvalid && s_axi_awready;
+        w_hit  = s_axi_wvalid && s_axi_wready;
+        b_hit  = s_axi_bvalid && s_axi_bready;
+        if (w_hit) begin
+          last_w_time  = $realtime + period_ns / 4;
+          last_w_index = stream_index;
+        end
+        if (b_hit) begin
+          write_result = s_axi_bresp;
+          b_done       = 1'b1;
+        end
+
+        #(period_ns / 2);
+        if (aw_hit || b_done) begin
+          aw_done       = 1'b1;
+          s_axi_awvalid = 1'b0;
+          s_axi_awaddr  = 12'(bench_rand());
+        end
+        if (w_hit || b_done) begin
+          w_done       = 1'b1;
+          s_axi_wvalid = 1'b0;
+          s_axi_wdata  = bench_rand();
+        end
+        count++;
+        if (count > AXI_TIMEOUT)
+          abort($sformatf("write of 0x%03h not answered in %0d clk_cfg cycles", write_addr, AXI_TIMEOUT));
+      end
+      s_axi_bready = 1'b0;
+      axi_mark     = $realtime;
+      if (verbose)
+        $display("santolina_tb: %0.3f ns cycle %0d write 0x%03h 0x%08h wstrb %b -> %0d", $realtime, cycle,
+                 write_addr, write_data, write_strobe, write_result);
+      write_busy   = 1'b0;
+    end
+  end
+
+  initial begin : read_engine
+    bit ar_done, r_done, ar_hit, r_hit;
+    int count;
+    forever begin
+      wait (read_busy);
+      ar_done = 1'b0;
+      r_done  = 1'b0;
+      count   = 0;
+      cfg_align();
+      while (!r_done) begin
+        if (!ar_done) begin
+          s_axi_arvalid = count >= read_ar_delay;
+          s_axi_araddr  = s_axi_arvalid ? read_addr : 12'(bench_rand());
+        end
+        s_axi_rready = axi_backpressure ? (bench_rand() % 3 != 0) : 1'b1;
+
+        #(period_ns * 1.5);
+        ar_hit = s_axi_arvalid && s_axi_arready;
+        r_hit  = s_axi_rvalid && s_axi_rready;
+        if (r_hit) begin
+          read_result = s_axi_rdata;
+          read_code   = s_axi_rresp;
+          r_done      = 1'b1;
+          last_r_time = $realtime + period_ns / 4;
+        end
+
+        #(period_ns / 2);
+        if (ar_hit || r_done) begin
+          ar_done       = 1'b1;
+          s_axi_arvalid = 1'b0;
+          s_axi_araddr  = 12'(bench_rand());
+        end
+        count++;
+        if (count > AXI_TIMEOUT)
+          abort($sformatf("read of 0x%03h not answered in %0d clk_cfg cycles", read_addr, AXI_TIMEOUT));
+      end
+      s_axi_rready = 1'b0;
+      axi_mark     = $realtime;
+      if (verbose)
+        $display("santolina_tb: %0.3f ns cycle %0d read 0x%03h -> 0x%08h %0d", $realtime, cycle,
+                 read_addr, read_result, read_code);
+      read_busy    = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, input int aw_delay, input int w_delay);
+    write_addr     = addr;
+    write_data     = data;
+    write_strobe   = strobe;
+    write_aw_delay = aw_delay;
+    write_w_delay  = w_delay;
+    write_busy     = 1'b1;
+    wait (!write_busy);
+    resp = write_result;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          input int ar_delay);
+    read_addr     = addr;
+    read_ar_delay = ar_delay;
+    read_busy     = 1'b1;
+    wait (!read_busy);
+    data = read_result;
+    resp = read_code;
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite protocol monitor
+  // ==========================================================================
+
+  bit          axi_check_on    = 1'b0;
+  int          cfg_low_edges   = 0;
+  int          cfg_high_edges  = 100;
+  bit          cfg_long_reset  = 1'b0;
+  logic        prev_bvalid     = 1'b0;
+  logic        prev_bready     = 1'b0;
+  logic [1:0]  prev_bresp      = '0;
+  logic        prev_rvalid     = 1'b0;
+  logic        prev_rready     = 1'b0;
+  logic [1:0]  prev_rresp      = '0;
+  logic [31:0] prev_rdata      = '0;
+  int          aw_accepted     = 0;
+  int          w_accepted      = 0;
+  int          b_answered      = 0;
+  int          ar_accepted     = 0;
+  int          r_answered      = 0;
+  longint      monitor_samples = 0;
+  longint      write_pending_since = 0;
+  longint      read_pending_since  = 0;
+
+  function automatic void axi_monitor_sample();
+    logic ready_low_required;
+    logic write_open, read_open, aw_hit, w_hit, ar_hit;
+
+    // Ready outputs during and just after a cfg reset
+    ready_low_required = cfg_low_edges >= 4 || (cfg_long_reset && cfg_high_edges <= 3);
+    if (axi_check_on && ready_low_required && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("AXI ready high during a cfg reset (awready %b wready %b arready %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready));
+
+    if (!rst_cfg_n || !axi_check_on) begin
+      aw_accepted = 0;
+      w_accepted  = 0;
+      b_answered  = 0;
+      ar_accepted = 0;
+      r_answered  = 0;
+      prev_bvalid = 1'b0;
+      prev_rvalid = 1'b0;
+    end else begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("AXI handshake output not known");
+
+      // Valid held until ready, with a stable payload
+      if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp != prev_bresp))
+        fail("bvalid or bresp changed before bready");
+      if (prev_rvalid && !prev_rready &&
+          (!s_axi_rvalid || s_axi_rresp != prev_rresp || s_axi_rdata != prev_rdata))
+        fail("rvalid, rresp or rdata changed before rready");
+
+      // Responses only for accepted requests
+      if (s_axi_bvalid && b_answered >= (aw_accepted < w_accepted ? aw_accepted : w_accepted))
+        fail("write response with no accepted write");
+      if (s_axi_rvalid && r_answered >= ar_accepted)
+        fail("read response with no accepted read");
+      if (s_axi_bvalid && s_axi_bresp != OKAY && s_axi_bresp != SLVERR)
+        fail($sformatf("bresp %b", s_axi_bresp));
+      if (s_axi_rvalid && s_axi_rresp != OKAY && s_axi_rresp != SLVERR)
+        fail($sformatf("rresp %b", s_axi_rresp));
+
+      // One transaction at a time, and a pending write is taken before a read
+      write_open = aw_accepted > b_answered || w_accepted > b_answered;
+      read_open  = ar_accepted > r_answered;
+      aw_hit     = s_axi_awvalid && s_axi_awready;
+      w_hit      = s_axi_wvalid && s_axi_wready;
+      ar_hit     = s_axi_arvalid && s_axi_arready;
+      if ((aw_hit || w_hit) && (read_open || ar_hit))
+        fail("write accepted beside an open read");
+      if (ar_hit && write_open)
+        fail("read accepted beside an open write");
+      if (ar_hit && s_axi_awvalid && s_axi_wvalid && write_pending_since <= read_pending_since)
+        fail("read accepted before a write that was pending as early");
+      if (!(s_axi_awvalid && s_axi_wvalid)) write_pending_since = monitor_samples + 1;
+      if (!s_axi_arvalid) read_pending_since = monitor_samples + 1;
+      monitor_samples++;
+
+      if (aw_hit) aw_accepted++;
+      if (w_hit) w_accepted++;
+      if (s_axi_bvalid && s_axi_bready) b_answered++;
+      if (s_axi_arvalid && s_axi_arready) ar_accepted++;
+      if (s_axi_rvalid && s_axi_rready) r_answered++;
+      prev_bvalid = s_axi_bvalid;
+      prev_bready = s_axi_bready;
+      prev_bresp  = s_axi_bresp;
+      prev_rvalid = s_axi_rvalid;
+      prev_rready = s_axi_rready;
+      prev_rresp  = s_axi_rresp;
+      prev_rdata  = s_axi_rdata;
+    end
+
+    // The pin as the next clk_cfg edge samples it
+    if (!rst_cfg_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      if (cfg_low_edges >= 4) cfg_long_reset = 1'b1;
+    end else begin
+      cfg_low_edges = 0;
+      cfg_high_edges++;
+      if (cfg_high_edges > 3) cfg_long_reset = 1'b0;
+    end
+  endfunction
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      @(posedge clk_cfg);
+      #(period_ns * 1.75);
+      axi_monitor_sample();
+    end
+  end
+
+  // ==========================================================================
+  // Test sequences
+  // ==========================================================================
+
+  typedef logic [63:0] hex_words_t [$];
+
+  typedef struct {
+    int start_word;
+    int bands_m1;
+    int average_log2;
+    int step;
+    int commit_en;
+    int matrix;
+  } update_t;
+
+  typedef update_t update_list_t [$];
+
+  logic [31:0] matrix_image [256];
+
+  // The sequences are methods of a class because Verilator copies a module
+  // task into every caller, which made the build take tens of minutes.
+  class Runs;
+
+    // ==========================================================================
+    // Register access
+    // ==========================================================================
+
+    function string resp_name(logic [1:0] resp);
+      return resp == OKAY ? "OKAY" : resp == SLVERR ? "SLVERR" : $sformatf("%b", resp);
+    endfunction
+
+    task write_resp(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected);
+      logic [1:0] resp;
+      axi_write(addr, data, strobe, resp, 0, 0);
+      if (resp !== expected)
+        fail($sformatf("write of 0x%08h to 0x%03h (wstrb %b) answered %s, expected %s",
+                       data, addr, strobe, resp_name(resp), resp_name(expected)));
+    endtask
+
+    task reg_write(logic [11:0] addr, logic [31:0] data);
+      write_resp(addr, data, 4'hF, OKAY);
+    endtask
+
+    task read_resp(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected);
+      logic [1:0] resp;
+      axi_read(addr, data, resp, 0);
+      if (resp !== expected)
+        fail($sformatf("read of 0x%03h answered %s, expected %s",
+                       addr, resp_name(resp), resp_name(expected)));
+    endtask
+
+    task reg_read(logic [11:0] addr, output logic [31:0] data);
+      read_resp(addr, data, OKAY);
+    endtask
+
+    task reg_check(logic [11:0] addr, logic [31:0] expected, string what);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected)
+        fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+    endtask
+
+    task read_status(output logic [31:0] status);
+      reg_read(STATUS_ADDR, status);
+      if (status[31:4] != '0) fail($sformatf("STATUS reserved bits set: 0x%08h", status));
+    endtask
+
+    task read_count(logic [11:0] addr, output int count);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data[31:16] != '0) fail($sformatf("0x%03h reserved bits set: 0x%08h", addr, data));
+      count = int'(data[15:0]);
+    endtask
+
+    // ==========================================================================
+    // Taps
+    // ==========================================================================
+
+    function logic [31:0] tap_write_value(tapset_t t, int k);
+      return {6'b0, t[20*k+10 +: 10], 6'b0, t[20*k +: 10]};
+    endfunction
+
+    function logic [31:0] tap_read_value(tapset_t t, int k);
+      return {{6{t[20*k+19]}}, t[20*k+10 +: 10], {6{t[20*k+9]}}, t[20*k +: 10]};
+    endfunction
+
+    function tapset_t random_taps(int limit);
+      tapset_t t;
+      t = '0;
+      for (int k = 0; k < taps; k++) begin
+        t[20*k +: 10]    = 10'(int'(bench_rand() % (2 * limit + 1)) - limit);
+        t[20*k+10 +: 10] = 10'(int'(bench_rand() % (2 * limit + 1)) - limit);
+      end
+      return t;
+    endfunction
+
+    task read_taps(output tapset_t t);
+      logic [31:0] data;
+      t = '0;
+      for (int k = 0; k < taps; k++) begin
+        reg_read(TAP_ADDR + 12'(4 * k), data);
+        if (data[15:10] != {6{data[9]}} || data[31:26] != {6{data[25]}})
+          fail($sformatf("TAP_%0d reads 0x%08h, not sign-extended", k, data));
+        t[20*k +: 10]    = data[9:0];
+        t[20*k+10 +: 10] = data[25:16];
+      end
+    endtask
+
+    task write_shadow(tapset_t t);
+      for (int k = 0; k < taps; k++) reg_write(TAP_ADDR + 12'(4 * k), tap_write_value(t, k));
+    endtask
+
+    // The active taps are read back once every word formed before the change
+    // has left the pipeline. The core-side process then judges the held words.
+    task settle_taps(output tapset_t t);
+      core_wait(2 * LATENCY);
+      read_taps(t);
+      resolve_taps    = t;
+      resolve_request = 1'b1;
+      wait (!resolve_request);
+    endtask
+
+    task commit_taps(tapset_t expected);
+      tapset_t t;
+      sb_hold();
+      reg_write(CMD_ADDR, COMMIT);
+      settle_taps(t);
+      if (t !== expected)
+        fail($sformatf("taps after CMD.COMMIT 0x%020h, expected 0x%020h", t, expected));
+    endtask
+
+    task check_taps(tapset_t expected, string what);
+      tapset_t t;
+      read_taps(t);
+      if (t !== expected) fail($sformatf("%s: taps 0x%020h, expected 0x%020h", what, t, expected));
+    endtask
+
+    // ==========================================================================
+    // Receive, updates and resets
+    // ==========================================================================
+
+    task rx_set(bit enable, logic [31:0] other_bits);
+      if (!enable) begin
+        sb_drop_ok = 1'b1;
+        reg_write(CTRL_ADDR, other_bits & ~RX_EN);
+        core_wait(RX_SETTLE);
+        sb_must_drop = 1'b1;
+        rx_enabled   = 1'b0;
+      end else begin
+        sb_must_drop = 1'b0;
+        if (!rx_enabled) sb_epoch++;
+        reg_write(CTRL_ADDR, other_bits | RX_EN);
+        core_wait(RX_SETTLE);
+        sb_drop_ok = 1'b0;
+        rx_enabled = 1'b1;
+      end
+    endtask
+
+    function logic [31:0] config_value(int bands_m1, int average_log2, int step);
+      return 32'(bands_m1) | (32'(average_log2) << 8) | (32'(step) << 16);
+    endfunction
+
+    task wait_status(logic [31:0] mask, logic [31:0] value, int max_cycles, string what);
+      logic [31:0] status;
+      longint      begin_cycle;
+      begin_cycle = cycle;
+      forever begin
+        read_status(status);
+        if ((status & mask) == value) break;
+        if (cycle - begin_cycle > longint'(max_cycles))
+          abort($sformatf("%s: STATUS 0x%08h after %0d cycles", what, status, max_cycles));
+      end
+    endtask
+
+    // Polls back to back. last_r_time then holds the edge of the first read
+    // response that shows the count.
+    task wait_update_count(int target, int max_cycles);
+      int     count;
+      longint begin_cycle;
+      begin_cycle = cycle;
+      forever begin
+        read_count(UPDATE_COUNT_ADDR, count);
+        if (count == target) break;
+        if (count > target) abort($sformatf("UPDATE_COUNT %0d, expected %0d", count, target));
+        if (cycle - begin_cycle > longint'(max_cycles))
+          abort($sformatf("UPDATE_COUNT still %0d after %0d cycles, expected %0d", count, max_cycles,
+                          target));
+      end
+    endtask
+
+    function int update_cycles_max(int bands_m1, int average_log2);
+      return 256 * (bands_m1 + 1) * (1 << average_log2) + 3000;
+    endfunction
+
+    // Polls STATUS and UPDATE_COUNT for a while and expects no update activity
+    task expect_no_update(int cycles, int count_expected, string what);
+      logic [31:0] status;
+      int          count;
+      longint      end_cycle;
+      end_cycle = cycle + longint'(cycles);
+      while (cycle < end_cycle) begin
+        read_status(status);
+        if ((status & (STATUS_UPDATE | STATUS_SOLVE)) != '0)
+          fail($sformatf("%s: STATUS 0x%08h shows an update", what, status));
+        read_count(UPDATE_COUNT_ADDR, count);
+        if (count != count_expected)
+          fail($sformatf("%s: UPDATE_COUNT %0d, expected %0d", what, count, count_expected));
+        core_wait(40);
+      end
+    endtask
+
+    task load_matrix(logic [31:0] words [$]);
+      for (int i = 0; i < words.size(); i++) reg_write(MATRIX_ADDR + 12'(4 * i), words[i]);
+    endtask
+
+    // Matrix words 32 r + k of every tap row for the first bands
+    task load_matrix_bands(int bands, bit zero);
+      logic [31:0] value;
+      for (int r = 0; r < 2 * taps; r++)
+        for (int k = 0; k < bands; k++) begin
+          value = zero ? '0 : bench_rand();
+          matrix_image[32*r+k] = value;
+          reg_write(MATRIX_ADDR + 12'(4 * (32 * r + k)), value);
+        end
+    endtask
+
+    task read_coefficient(int j, output logic [63:0] entry);
+      logic [31:0] re_part, im_part;
+      reg_read(COEF_ADDR + 12'(8 * j), re_part);
+      reg_read(COEF_ADDR + 12'(8 * j + 4), im_part);
+      entry = {im_part, re_part};
+    endtask
+
+    task check_zero_bands(int bands, string what);
+      logic [63:0] entry;
+      for (int j = bands; j < 32; j++) begin
+        read_coefficient(j, entry);
+        if (entry != '0) fail($sformatf("%s: coefficient %0d of %0d bands is 0x%016h, not zero",
+                                         what, j, bands, entry));
+      end
+    endtask
+
+    // Core reset in three steps so that a test can act at each
+    task core_reset_assert();
+      sb_hold();
+
+      // Words in the pipeline when the reset acts are flushed, so every word
+      // from here on may be dropped, and the pin falls once older words are out.
+      sb_drop_ok = 1'b1;
+      core_wait(LATENCY + 2);
+      cfg_align();
+      rst_core_n = 1'b0;
+      core_wait(6);
+      sb_must_drop = 1'b1;
+    endtask
+
+    // Leaves the bench at the drive point of the first clk_cfg cycle after the
+    // pin rises, so the next access starts in that cycle.
+    task core_reset_release();
+      cfg_align();
+      rst_core_n   = 1'b1;
+      sb_must_drop = !rx_enabled;
+      sb_epoch++;
+      axi_mark = $realtime;
+    endtask
+
+    task core_reset_settle();
+      tapset_t t;
+      wait_status(STATUS_CORE_RESET, '0, 200, "core reset does not end");
+      settle_taps(t);
+      if (t != '0) fail($sformatf("taps 0x%020h after a core reset, expected zero", t));
+      sb_drop_ok = !rx_enabled;
+    endtask
+
+    task core_reset(int cfg_cycles);
+      core_reset_assert();
+      cfg_wait(cfg_cycles);
+      core_reset_release();
+      core_reset_settle();
+    endtask
+
+    // ==========================================================================
+    // Start of every run
+    // ==========================================================================
+
+    task bench_init();
+      logic [31:0] data;
+      tapset_t     t;
+      rst_core_n   = 1'b0;
+      rst_cfg_n    = 1'b0;
+      axi_check_on = 1'b1;
+      core_wait(12);
+      sb_on = 1'b1;
+      cfg_wait(10);
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      sb_epoch++;
+
+      reg_read(ID_ADDR, data);
+      if (data[31:8] != ID_CODE || data[7:0] < 2 || data[7:0] > 4)
+        abort($sformatf("ID reads 0x%08h", data));
+      taps = int'(data[7:0]);
+      $display("santolina_tb: %s, TAPS %0d, clk_core %0.3f ns", test_name, taps, period_ns);
+
+      wait_status(STATUS_CORE_RESET, '0, 200, "core reset does not end");
+      reg_check(STATUS_ADDR, '0, "STATUS after reset");
+      reg_check(CTRL_ADDR, '0, "CTRL after reset");
+      reg_check(CONFIG_ADDR, CONFIG_RESET, "CONFIG after reset");
+      reg_check(UPDATE_COUNT_ADDR, '0, "UPDATE_COUNT after reset");
+      reg_check(SET_COUNT_ADDR, '0, "SET_COUNT after reset");
+      read_taps(t);
+      if (t != '0) fail($sformatf("taps 0x%020h after reset", t));
+
+      // Receive is off after reset, so every word is dropped until rx_set
+      sb_drop_ok   = 1'b1;
+      sb_must_drop = 1'b1;
+      rx_enabled   = 1'b0;
+    endtask
+
+    task bench_finish();
+      tapset_t t;
+      if (tap_pending) settle_taps(t);
+      cfg_wait(4);
+      if (aw_accepted != b_answered || w_accepted != b_answered || ar_accepted != r_answered)
+        fail($sformatf("AXI requests left unanswered: aw %0d w %0d b %0d ar %0d r %0d",
+                       aw_accepted, w_accepted, b_answered, ar_accepted, r_answered));
+      $display("santolina_tb: %0d words checked, %0d dropped, %0d fields saturated high, %0d low",
+               words_checked, words_dropped, clamp_high, clamp_low);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+        $finish;
+      end else begin
+        $display("BENCH FAIL %0d checks failed", errors);
+        $fatal(1, "santolina_tb: %0d checks failed", errors);
+      end
+    endtask
+
+    // ==========================================================================
+    // Case files
+    // ==========================================================================
+
+    function hex_words_t read_hex(string path);
+      hex_words_t  words;
+      int          fd;
+      string       line;
+      logic [63:0] value;
+      fd = $fopen(path, "r");
+      if (fd == 0) abort($sformatf("cannot open %s", path));
+      while (!$feof(fd)) begin
+        line = "";
+        void'($fgets(line, fd));
+        if (line.len() < 1 || line.substr(0, 0) == "/" || line.substr(0, 0) == "#") continue;
+        if ($sscanf(line, "%h", value) == 1) words.push_back(value);
+      end
+      $fclose(fd);
+      return words;
+    endfunction
+
+    function update_list_t read_updates(string path);
+      update_list_t updates;
+      int           fd;
+      string        line;
+      update_t      u;
+      fd = $fopen(path, "r");
+      if (fd == 0) abort($sformatf("cannot open %s", path));
+      while (!$feof(fd)) begin
+        line = "";
+        void'($fgets(line, fd));
+        if (line.len() < 1 || line.substr(0, 0) == "#") continue;
+        if ($sscanf(line, "%d %d %d %d %d %d", u.start_word, u.bands_m1, u.average_log2, u.step,
+                    u.commit_en, u.matrix) == 6)
+          updates.push_back(u);
+      end
+      $fclose(fd);
+      return updates;
+    endfunction
+
+    task load_matrix_file(string dir, int m);
+      hex_words_t  words;
+      logic [31:0] matrix [$];
+      words = read_hex($sformatf("%s/matrix_%0d.hex", dir, m));
+      if (words.size() != 256) abort($sformatf("matrix_%0d.hex holds %0d words", m, words.size()));
+      foreach (words[i]) matrix.push_back(words[i][31:0]);
+      load_matrix(matrix);
+    endtask
+
+    // ==========================================================================
+    // Case runs: workload, multiblock, bands1, saturation
+    // ==========================================================================
+
+    task test_case_run();
+      string        dir;
+      hex_words_t   words;
+      hex_words_t   expect_words;
+      update_list_t updates;
+      tapset_t      t, init_taps;
+      logic [63:0]  entry;
+      logic [31:0]  data;
+      int           count, matrix_loaded, bands;
+      bit           full_set_seen;
+      int           update_cycles;
+      realtime      start_time, idle_start, idle_end;
+
+      dir = {cases_dir, "/", test_name};
+      words = read_hex({dir, "/stimulus.hex"});
+      foreach (words[i]) stimulus.push_back(words[i][47:0]);
+      updates = read_updates({dir, "/updates.txt"});
+      if (stimulus.size() == 0 || updates.size() == 0) abort($sformatf("%s holds no stream or updates", dir));
+      watchdog_limit = 3 * stimulus.size() + 40000;
+
+      bench_init();
+
+      // Initial taps
+      words = read_hex({dir, "/taps_init.hex"});
+      if (words.size() != taps) abort($sformatf("taps_init.hex holds %0d taps, ID says %0d", words.size(), taps));
+      init_taps = '0;
+      for (int k = 0; k < taps; k++) init_taps[20*k +: 20] = {words[k][25:16], words[k][9:0]};
+      write_shadow(init_taps);
+      commit_taps(init_taps);
+
+      load_matrix_file(dir, updates[0].matrix);
+      matrix_loaded = updates[0].matrix;
+      reg_write(CONFIG_ADDR, config_value(updates[0].bands_m1, updates[0].average_log2, updates[0].step));
+      rx_set(1'b1, updates[0].commit_en != 0 ? COMMIT_EN : '0);
+      core_wait(4);
+      stream_mode = STREAM_FILE;
+
+      full_set_seen = 1'b0;
+      update_cycles = 0;
+      foreach (updates[u]) begin
+        bands = updates[u].bands_m1 + 1;
+        if (u > 0) begin
+          if (updates[u].matrix != matrix_loaded) begin
+            load_matrix_file(dir, updates[u].matrix);
+            matrix_loaded = updates[u].matrix;
+          end
+          reg_write(CONFIG_ADDR, config_value(updates[u].bands_m1, updates[u].average_log2, updates[u].step));
+          reg_write(CTRL_ADDR, RX_EN | (updates[u].commit_en != 0 ? COMMIT_EN : '0));
+        end
+
+        // START timed so that its W handshake falls 48 to 24 words before W0
+        cfg_align();
+        if (verbose)
+          $display("santolina_tb: update %0d ready to start at word %0d, start word %0d", u,
+                   stream_index + 2, updates[u].start_word);
+        if (stream_index + 2 > updates[u].start_word - 40)
+          fail($sformatf("update %0d: stream at word %0d, too late to start for word %0d",
+                         u, stream_index + 2, updates[u].start_word));
+        while (stream_index + 2 < updates[u].start_word - 46) cfg_wait(1);
+        if (updates[u].commit_en != 0) sb_hold();
+        reg_write(CMD_ADDR, START);
+        start_time = last_w_time;
+        if (last_w_index < updates[u].start_word - 48 || last_w_index > updates[u].start_word - 24)
+          fail($sformatf("update %0d: START taken at word %0d, outside %0d to %0d", u, last_w_index,
+                         updates[u].start_word - 48, updates[u].start_word - 24));
+
+        wait_update_count(u + 1, update_cycles_max(updates[u].bands_m1, updates[u].average_log2));
+        if (verbose)
+          $display("santolina_tb: update %0d ended at word %0d, %0d words after its last block", u,
+                   stream_index, stream_index - updates[u].start_word
+                   - 256 * (updates[u].bands_m1 + 1) * (1 << updates[u].average_log2) + 1);
+        if (u == 0) update_cycles = int'((last_r_time - start_time) / period_ns + 0.5);
+
+        // Taps, then coefficients
+        expect_words = read_hex($sformatf("%s/expect_%0d.hex", dir, u));
+        if (expect_words.size() != 32 + taps)
+          abort($sformatf("expect_%0d.hex holds %0d lines", u, expect_words.size()));
+        if (updates[u].commit_en != 0) begin
+          settle_taps(t);
+        end else begin
+          read_taps(t);
+        end
+        for (int k = 0; k < taps; k++)
+          if (tap_read_value(t, k) !== expect_words[32+k][31:0])
+            fail($sformatf("update %0d: TAP_%0d reads 0x%08h, expected 0x%08h", u, k,
+                           tap_read_value(t, k), expect_words[32+k][31:0]));
+        for (int j = 0; j < 32; j++) begin
+          read_coefficient(j, entry);
+          if (entry !== expect_words[j])
+            fail($sformatf("update %0d: coefficient %0d is 0x%016h, expected 0x%016h", u, j, entry,
+                           expect_words[j]));
+          else if (j >= bands && entry != '0)
+            fail($sformatf("update %0d: coefficient %0d of %0d bands not zero", u, j, bands));
+        end
+        if (bands < 32 && full_set_seen)
+          $display("santolina_tb: update %0d, bands %0d to 31 read zero after a 32-band update", u, bands);
+        if (bands == 32) full_set_seen = 1'b1;
+        read_count(SET_COUNT_ADDR, count);
+        if (count != u + 1) fail($sformatf("update %0d: SET_COUNT %0d, expected %0d", u, count, u + 1));
+        read_status(data);
+        if (data != STATUS_SET_VALID) fail($sformatf("update %0d: STATUS 0x%08h after the update", u, data));
+      end
+
+      // Rest of the stream
+      while (stimulus_next < stimulus.size()) core_wait(16);
+      core_wait(2 * LATENCY);
+      if (file_words_out != longint'(stimulus.size()))
+        fail($sformatf("%0d of %0d stream words came out", file_words_out, stimulus.size()));
+
+      if (test_name == "saturation") begin
+        $display("santolina_tb: FIR outputs at the rails: %0d high, %0d low", clamp_high, clamp_low);
+        if (clamp_high + clamp_low == 0) fail("no output word reached the saturation limits");
+      end
+
+      if (test_name == "workload") begin
+        stream_mode  = STREAM_IDLE;
+        stream_quiet = 1'b1;
+        rx_set(1'b0, '0);
+        core_wait(32);
+        idle_start = $realtime;
+        core_wait(3000);
+        idle_end = $realtime;
+        read_status(data);
+        if (data != STATUS_SET_VALID) fail($sformatf("STATUS 0x%08h after the idle segment", data));
+
+        $display("FIGURE samples_per_cycle %0.3f",
+                 2.0 * file_words_out / (file_last_cycle - file_first_cycle + 1));
+        $display("FIGURE latency_cycles %0d", file_first_out - file_first_cycle);
+        $display("FIGURE update_cycles %0d", update_cycles);
+        $display("FIGURE idle_start_ns %0.3f", idle_start);
+        $display("FIGURE idle_end_ns %0.3f", idle_end);
+      end
+    endtask
+
+    // ==========================================================================
+    // reset_core
+    // ==========================================================================
+
+    task test_reset_core();
+      logic [31:0] data, status;
+      logic [63:0] entry;
+      logic [1:0]  resp;
+      tapset_t     t, t_before, expected;
+      int          count;
+
+      watchdog_limit = 40000;
+      bench_init();
+      stream_density = 90;
+      stream_mode    = STREAM_RANDOM;
+      load_matrix_bands(4, 1'b0);
+      reg_write(CONFIG_ADDR, config_value(3, 0, 4));
+      rx_set(1'b1, COMMIT_EN);
+      t = random_taps(100);
+      write_shadow(t);
+      commit_taps(t);
+
+      // A first update fills coefficient set 0
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_update_count(1, update_cycles_max(3, 0));
+      settle_taps(t);
+      reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT after the first update");
+      check_zero_bands(4, "first update");
+
+      // Three tap writes and three CMD writes, then a reset in mid-update
+      t = random_taps(150);
+      write_shadow(t);
+      commit_taps(t);
+      commit_taps(t);
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
+      core_wait(300);
+
+      core_reset_assert();
+      wait_status(STATUS_CORE_RESET, STATUS_CORE_RESET, 100, "STATUS.CORE_RESET does not rise");
+      read_resp(TAP_ADDR, data, SLVERR);
+      write_resp(CMD_ADDR, START, 4'hF, SLVERR);
+      read_resp(MATRIX_ADDR, data, SLVERR);
+      read_resp(COEF_ADDR, data, SLVERR);
+      write_resp(TAP_ADDR + 12'h4, 32'h0001_0001, 4'hF, SLVERR);
+      cfg_wait(2);
+
+      // START in the first clk_cfg cycle after the pin rises
+      core_reset_release();
+      axi_write(CMD_ADDR, START, 4'hF, resp, 0, 0);
+      $display("santolina_tb: START right after the core reset answered %s", resp_name(resp));
+      if (resp != OKAY && resp != SLVERR) fail($sformatf("START after reset answered %b", resp));
+      core_reset_settle();
+      if (resp == OKAY) sb_hold();
+
+      read_count(SET_COUNT_ADDR, count);
+      if (count != 0) fail($sformatf("SET_COUNT %0d after a core reset", count));
+      read_status(status);
+      if ((status & (STATUS_SET_VALID | STATUS_SOLVE | STATUS_CORE_RESET)) != '0)
+        fail($sformatf("STATUS 0x%08h after a core reset", status));
+      if (resp != OKAY && (status & STATUS_UPDATE) != '0)
+        fail("an update runs although START was refused");
+      reg_check(CTRL_ADDR, RX_EN | COMMIT_EN, "CTRL kept through a core reset");
+      reg_check(CONFIG_ADDR, config_value(3, 0, 4), "CONFIG kept through a core reset");
+      for (int j = 0; j < 4; j++) begin
+        read_coefficient(j, entry);
+        if (entry != '0) fail($sformatf("coefficient %0d is 0x%016h after a core reset", j, entry));
+      end
+
+      if (resp == OKAY) begin
+        wait_update_count(1, update_cycles_max(3, 0));
+        settle_taps(t);
+        reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT after the update started at reset");
+        expect_no_update(1500, 1, "after the update started at reset");
+      end else begin
+        expect_no_update(1500, 0, "after a refused START");
+      end
+
+      // Three tap writes, a reset in mid-traffic, and a tap write in the first
+      // clk_cfg cycle after it. The commit then shows whether that write took.
+      t_before = random_taps(200);
+      write_shadow(t_before);
+      core_reset_assert();
+      cfg_wait(6);
+      core_reset_release();
+      data = tap_write_value(random_taps(200), 0);
+      axi_write(TAP_ADDR, data, 4'hF, resp, 0, 0);
+      $display("santolina_tb: TAP_0 write right after the core reset answered %s", resp_name(resp));
+      core_reset_settle();
+      core_wait(200);
+      check_taps('0, "taps before any commit after the reset");
+      expected = '0;
+      if (resp == OKAY) expected[19:0] = {data[25:16], data[9:0]};
+      else if (resp != SLVERR) fail($sformatf("TAP_0 write after reset answered %b", resp));
+      commit_taps(expected);
+      expect_no_update(800, 0, "after the tap write at reset");
+
+      // Core reset while receive is disabled
+      rx_set(1'b0, COMMIT_EN);
+      core_wait(50);
+      core_reset(8);
+      core_wait(300);
+      reg_check(CTRL_ADDR, COMMIT_EN, "CTRL kept through a core reset");
+      rx_set(1'b1, COMMIT_EN);
+      core_wait(300);
+      bench_finish();
+    endtask
+
+    // ==========================================================================
+    // reset_cfg
+    // ==========================================================================
+
+    task test_reset_cfg();
+      logic [31:0] data;
+      logic [63:0] entry;
+      logic [1:0]  resp;
+      tapset_t     t, t_solved, t_shadow;
+
+      watchdog_limit = 30000;
+      bench_init();
+      stream_density = 95;
+      stream_mode    = STREAM_RANDOM;
+      load_matrix_bands(8, 1'b0);
+      rx_set(1'b1, COMMIT_EN);
+      t = random_taps(100);
+      write_shadow(t);
+      commit_taps(t);
+
+      // One update so that counts, taps and a coefficient set exist
+      reg_write(CONFIG_ADDR, config_value(7, 0, 5));
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_update_count(1, update_cycles_max(7, 0));
+      settle_taps(t_solved);
+      read_coefficient(1, entry);
+
+      // Registers away from their reset values, three tap writes and three
+      // CMD writes, then the cfg reset in mid-traffic
+      reg_write(CONFIG_ADDR, config_value(1, 1, 3));
+      reg_write(CTRL_ADDR, RX_EN | COMMIT_EN);
+      t_shadow = random_taps(300);
+      write_shadow(t_shadow);
+      reg_write(CMD_ADDR, '0);
+
+      sb_drop_ok = 1'b1;
+      cfg_align();
+      rst_cfg_n  = 1'b0;
+      rx_enabled = 1'b0;
+      core_wait(CFG_SETTLE);
+      sb_must_drop = 1'b1;
+      cfg_wait(8);
+
+      // Read in the first clk_cfg cycle after the pin rises
+      cfg_align();
+      rst_cfg_n = 1'b1;
+      axi_read(CTRL_ADDR, data, resp, 0);
+      if (resp != OKAY || data != '0)
+        fail($sformatf("CTRL read at the end of the cfg reset: %s 0x%08h", resp_name(resp), data));
+
+      reg_check(CONFIG_ADDR, CONFIG_RESET, "CONFIG after a cfg reset");
+      reg_check(COEF_ADDR + 12'h4, '0, "COEF_IM holding register after a cfg reset");
+      reg_check(UPDATE_COUNT_ADDR, 32'd1, "UPDATE_COUNT kept through a cfg reset");
+      reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT kept through a cfg reset");
+      check_taps(t_solved, "taps kept through a cfg reset");
+      read_status(data);
+      if (data != STATUS_SET_VALID) fail($sformatf("STATUS 0x%08h after a cfg reset", data));
+
+      // No phantom start or commit once receive is back
+      rx_set(1'b1, '0);
+      expect_no_update(1500, 1, "after the cfg reset");
+      check_taps(t_solved, "taps after the cfg reset with receive on");
+      commit_taps(t_shadow);
+
+      // A solve that has started completes through a cfg reset
+      reg_write(CONFIG_ADDR, config_value(7, 0, 5));
+      reg_write(CTRL_ADDR, RX_EN | COMMIT_EN);
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(7, 0), "solve does not start");
+      sb_drop_ok = 1'b1;
+      cfg_align();
+      rst_cfg_n  = 1'b0;
+      rx_enabled = 1'b0;
+      core_wait(CFG_SETTLE);
+      sb_must_drop = 1'b1;
+      cfg_wait(4);
+      cfg_align();
+      rst_cfg_n = 1'b1;
+      wait_update_count(2, 2000);
+      settle_taps(t);
+      if (t == t_shadow) fail("taps unchanged by the solve that ran through a cfg reset");
+      reg_check(SET_COUNT_ADDR, 32'd2, "SET_COUNT after the solve through a cfg reset");
+      rx_set(1'b1, '0);
+      expect_no_update(600, 2, "after the second cfg reset");
+      bench_finish();
+    endtask
+
+    // ==========================================================================
+    // rx_toggle
+    // ==========================================================================
+
+    task test_rx_toggle();
+      logic [31:0] status;
+      tapset_t     t, t_before;
+
+      watchdog_limit = 30000;
+      bench_init();
+      stream_density = 100;
+      stream_mode    = STREAM_RANDOM;
+      load_matrix_bands(8, 1'b0);
+      rx_set(1'b1, '0);
+      t = random_taps(200);
+      write_shadow(t);
+      commit_taps(t);
+      core_wait(200);
+
+      // Continuous traffic
+      rx_set(1'b0, '0);
+      core_wait(40);
+      rx_set(1'b1, '0);
+      core_wait(200);
+
+      // Traffic with gaps
+      stream_density = 60;
+      rx_set(1'b0, '0);
+      core_wait(100);
+      rx_set(1'b1, '0);
+      core_wait(200);
+
+      // No traffic while receive is off: the first word after it still has to
+      // see an empty delay line.
+      stream_density = 100;
+      core_wait(50);
+      stream_mode = STREAM_IDLE;
+      core_wait(20);
+      rx_set(1'b0, '0);
+      core_wait(30);
+      rx_set(1'b1, '0);
+      core_wait(10);
+      stream_mode = STREAM_RANDOM;
+      core_wait(200);
+
+      // Off and on back to back
+      sb_drop_ok = 1'b1;
+      reg_write(CTRL_ADDR, '0);
+      sb_must_drop = 1'b0;
+      sb_epoch++;
+      reg_write(CTRL_ADDR, RX_EN);
+      core_wait(RX_SETTLE);
+      sb_drop_ok = 1'b0;
+      core_wait(200);
+
+      // Receive disabled during a solve: the solve completes and commits
+      reg_write(CONFIG_ADDR, config_value(7, 0, 4));
+      reg_write(CTRL_ADDR, RX_EN | COMMIT_EN);
+      t_before = t;
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(7, 0), "solve does not start");
+      sb_drop_ok = 1'b1;
+      reg_write(CTRL_ADDR, COMMIT_EN);
+      read_status(status);
+      if ((status & STATUS_SOLVE) == '0)
+        fail("solve ended before receive was disabled");
+      reg_check(MATRIX_ADDR + 12'(4 * (32 + 3)), matrix_image[32+3], "MATRIX_35 read during a solve");
+      core_wait(12);
+      sb_must_drop = 1'b1;
+      rx_enabled   = 1'b0;
+      wait_update_count(1, 2000);
+      settle_taps(t);
+      if (t == t_before) fail("taps unchanged by a solve that ran with receive disabled");
+      reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT after the solve with receive disabled");
+
+      // Receive disabled during capture: the update is abandoned
+      rx_set(1'b1, COMMIT_EN);
+      core_wait(100);
+      t_before = t;
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
+      core_wait(600);
+      rx_set(1'b0, COMMIT_EN);
+      wait_status(STATUS_UPDATE | STATUS_SOLVE, '0, 200, "update not abandoned");
+      core_wait(2500);
+      reg_check(UPDATE_COUNT_ADDR, 32'd1, "UPDATE_COUNT after an abandoned update");
+      reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT after an abandoned update");
+      check_taps(t_before, "taps after an abandoned update");
+
+      // A new update needs a new start
+      rx_set(1'b1, COMMIT_EN);
+      expect_no_update(700, 1, "receive enabled after an abandoned update");
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_update_count(2, update_cycles_max(7, 0));
+      settle_taps(t);
+      reg_check(SET_COUNT_ADDR, 32'd2, "SET_COUNT after the restarted update");
+      core_wait(200);
+      bench_finish();
+    endtask
+
+    // ==========================================================================
+    // memories
+    // ==========================================================================
+
+    task test_memories();
+      logic [31:0] data, status;
+      logic [63:0] entry, snapshot [32];
+      logic [63:0] set_pair [int];
+      logic [63:0] straddle_pair [$];
+      int          straddle_from [$];
+      int          straddle_to [$];
+      tapset_t     t, t_before;
+      int          set_before, set_after, count, pairs_clean;
+      bit          found, known;
+
+      watchdog_limit = 40000;
+      bench_init();
+
+      // Coefficient window before any set
+      for (int j = 0; j < 32; j++) begin
+        read_coefficient(j, entry);
+        if (entry != '0) fail($sformatf("coefficient %0d is 0x%016h before any set", j, entry));
+      end
+
+      // Matrix load and readback with receive, sweep and solve idle. Rows of
+      // the first 12 bands are zero for the solve test further down.
+      for (int i = 0; i < 256; i++) begin
+        matrix_image[i] = (i < 64 * taps && i % 32 < 12) ? '0 : bench_rand();
+        reg_write(MATRIX_ADDR + 12'(4 * i), matrix_image[i]);
+      end
+      for (int i = 0; i < 256; i++) begin
+        reg_read(MATRIX_ADDR + 12'(4 * i), data);
+        if (data !== matrix_image[i]) fail($sformatf("MATRIX_%0d reads 0x%08h, expected 0x%08h", i, data, matrix_image[i]));
+      end
+
+      // One update, then the coefficients read with receive on and off
+      stream_density = 90;
+      stream_mode    = STREAM_RANDOM;
+      t = random_taps(100);
+      write_shadow(t);
+      commit_taps(t);
+      reg_write(CONFIG_ADDR, config_value(3, 0, 0));
+      rx_set(1'b1, COMMIT_EN);
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_update_count(1, update_cycles_max(3, 0));
+      settle_taps(t_before);
+      if (t_before != t) fail("taps changed by an update with a zero matrix");
+      for (int j = 0; j < 32; j++) read_coefficient(j, snapshot[j]);
+      for (int j = 4; j < 32; j++)
+        if (snapshot[j] != '0) fail($sformatf("coefficient %0d of 4 bands is 0x%016h", j, snapshot[j]));
+      if (snapshot[0] == '0 && snapshot[1] == '0) fail("coefficients 0 and 1 both zero on random traffic");
+      rx_set(1'b0, '0);
+      core_wait(40);
+      for (int j = 0; j < 32; j++) begin
+        read_coefficient(j, entry);
+        if (entry !== snapshot[j])
+          fail($sformatf("coefficient %0d reads 0x%016h when idle, 0x%016h before", j, entry, snapshot[j]));
+      end
+      reg_read(COEF_ADDR + 12'(8 * 2), data);
+      reg_check(COEF_ADDR + 12'(8 * 17 + 4), snapshot[2][63:32], "COEF_IM_17 after COEF_RE_2");
+      reg_check(MATRIX_ADDR + 12'(4 * 200), matrix_image[200], "MATRIX_200 when idle");
+
+      // Readback across set flips in loop mode at one band
+      reg_write(CONFIG_ADDR, config_value(0, 0, 0));
+      rx_set(1'b1, LOOP);
+      pairs_clean = 0;
+      for (int pass = 0; pass < 24; pass++) begin
+        read_count(SET_COUNT_ADDR, set_before);
+        reg_read(COEF_ADDR, data);
+        entry[31:0] = data;
+
+        // Every other pass waits for a set change between the two halves
+        if (pass % 2 == 1) begin
+          count = 0;
+          do begin
+            read_count(SET_COUNT_ADDR, set_after);
+            count++;
+            if (count > 400) abort("SET_COUNT does not move in loop mode");
+          end while (set_after == set_before);
+        end
+
+        reg_read(COEF_ADDR + 12'h4, data);
+        entry[63:32] = data;
+        read_count(SET_COUNT_ADDR, set_after);
+        if (set_after == set_before) begin
+          if (set_pair.exists(set_before) && set_pair[set_before] !== entry)
+            fail($sformatf("set %0d read twice as 0x%016h and 0x%016h", set_before, set_pair[set_before], entry));
+          set_pair[set_before] = entry;
+          pairs_clean++;
+        end else begin
+          straddle_pair.push_back(entry);
+          straddle_from.push_back(set_before);
+          straddle_to.push_back(set_after);
+        end
+      end
+      rx_set(1'b1, '0);
+      wait_status(STATUS_UPDATE | STATUS_SOLVE, '0, 2000, "loop mode does not stop");
+      foreach (straddle_pair[i]) begin
+        found = 1'b0;
+        known = 1'b0;
+        for (int s = straddle_from[i]; s <= straddle_to[i]; s++)
+          if (set_pair.exists(s)) begin
+            known = 1'b1;
+            if (set_pair[s] === straddle_pair[i]) found = 1'b1;
+          end
+        if (known && !found)
+          fail($sformatf("pair 0x%016h read across sets %0d to %0d matches neither set",
+                         straddle_pair[i], straddle_from[i], straddle_to[i]));
+      end
+      $display("santolina_tb: loop readback, %0d clean pairs, %0d across a set change",
+               pairs_clean, straddle_pair.size());
+      if (straddle_pair.size() < 4 || set_pair.num() < 4) fail("too few set changes seen in loop mode");
+
+      // In loop mode the next update starts while the solver still works on
+      // the last set, which must keep the band count it was started with.
+      reg_write(CONFIG_ADDR, config_value(7, 0, 0));
+      rx_set(1'b1, LOOP);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "loop update does not start");
+      read_count(SET_COUNT_ADDR, set_before);
+      reg_write(CONFIG_ADDR, config_value(0, 0, 0));
+      count = 0;
+      do begin
+        read_count(SET_COUNT_ADDR, set_after);
+        count++;
+        if (count > 1000) abort("8-band loop update does not end");
+      end while (set_after == set_before);
+      for (int j = 0; j < 9; j++) read_coefficient(j, snapshot[j]);
+      read_count(SET_COUNT_ADDR, count);
+      if (count != set_after) fail("bench too slow: set changed during the 8-band readback");
+      for (int j = 0; j < 8; j++)
+        if (snapshot[j][31:0] == '0 || snapshot[j][63:32] == '0)
+          fail($sformatf("coefficient %0d of the 8-band set is 0x%016h", j, snapshot[j]));
+      if (snapshot[8] != '0) fail($sformatf("coefficient 8 of the 8-band set is 0x%016h", snapshot[8]));
+      rx_set(1'b1, '0);
+      wait_status(STATUS_UPDATE | STATUS_SOLVE, '0, 2000, "loop mode does not stop");
+      read_count(SET_COUNT_ADDR, count);
+      if (count != set_after + 1) fail($sformatf("SET_COUNT %0d after the loop, expected %0d", count, set_after + 1));
+      check_zero_bands(1, "1-band update started at a swap");
+
+      // START during an update is dropped, and a matrix write during the solve
+      // waits for its end: the solve sees the zero rows throughout.
+      read_count(UPDATE_COUNT_ADDR, set_before);
+      read_taps(t_before);
+      reg_write(CONFIG_ADDR, config_value(11, 0, 0));
+      reg_write(CTRL_ADDR, RX_EN | COMMIT_EN);
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
+      core_wait(200);
+      reg_write(CMD_ADDR, START);
+      read_status(status);
+      if ((status & STATUS_UPDATE) == '0) fail("update ended before the second START");
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(11, 0), "solve does not start");
+      reg_write(MATRIX_ADDR + 12'(4 * 11), 32'h7FFF_7FFF);
+      reg_read(MATRIX_ADDR + 12'(4 * (32 + 11)), data);
+      if (data !== matrix_image[32+11]) fail($sformatf("MATRIX_43 read after a solve: 0x%08h", data));
+      wait_update_count(set_before + 1, 2000);
+      settle_taps(t);
+      if (t != t_before) fail("taps changed: the matrix write did not wait for the solve");
+      reg_check(MATRIX_ADDR + 12'(4 * 11), 32'h7FFF_7FFF, "MATRIX_11 after the solve");
+      expect_no_update(1200, set_before + 1, "after a START during an update");
+      bench_finish();
+    endtask
+
+    // ==========================================================================
+    // axi_errors
+    // ==========================================================================
+
+    task test_axi_errors();
+      logic [31:0] data, value, expected, read_data, old;
+      logic [31:0] strobe_mask;
+      logic [1:0]  resp, read_resp_code;
+      logic [11:0] bad_addr [$];
+      tapset_t     t, t_shadow;
+
+      watchdog_limit = 30000;
+      bench_init();
+      axi_backpressure = 1'b1;
+
+      // Misaligned addresses
+      bad_addr = '{12'h001, 12'h005, 12'h006, 12'h007, 12'h00D, 12'h012, 12'h022, 12'h401, 12'h7FE,
+                   12'h803, 12'h806};
+      foreach (bad_addr[i]) begin
+        read_resp(bad_addr[i], data, SLVERR);
+        write_resp(bad_addr[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      end
+
+      // Addresses outside the map
+      bad_addr = '{12'h01C, TAP_ADDR + 12'(4 * taps), 12'h03C, 12'h040, 12'h100, 12'h3FC, 12'h900,
+                   12'h9F8, 12'hC00, 12'hFFC};
+      foreach (bad_addr[i]) begin
+        read_resp(bad_addr[i], data, SLVERR);
+        write_resp(bad_addr[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      end
+      reg_check(CTRL_ADDR, '0, "CTRL after refused writes");
+      reg_check(CONFIG_ADDR, CONFIG_RESET, "CONFIG after refused writes");
+      check_taps('0, "taps after refused writes");
+
+      // Mapped neighbours
+      reg_check(SET_COUNT_ADDR, '0, "SET_COUNT");
+      reg_check(TAP_ADDR + 12'(4 * (taps - 1)), '0, "last TAP");
+      reg_read(MATRIX_ADDR + 12'h3FC, data);
+      reg_check(COEF_ADDR + 12'h0FC, '0, "COEF_IM_31");
+      reg_check(COEF_ADDR + 12'h0F8, '0, "COEF_RE_31");
+
+      // Read-only registers and the write-only CMD
+      write_resp(ID_ADDR, '0, 4'hF, SLVERR);
+      write_resp(STATUS_ADDR, 32'hF, 4'hF, SLVERR);
+      write_resp(UPDATE_COUNT_ADDR, 32'h1234, 4'hF, SLVERR);
+      write_resp(SET_COUNT_ADDR, 32'h1234, 4'hF, SLVERR);
+      write_resp(COEF_ADDR, 32'h1234, 4'hF, SLVERR);
+      write_resp(COEF_ADDR + 12'h0FC, 32'h1234, 4'hF, SLVERR);
+      read_resp(CMD_ADDR, data, SLVERR);
+      reg_check(ID_ADDR, {ID_CODE, 8'(taps)}, "ID");
+      reg_check(STATUS_ADDR, '0, "STATUS after a refused write");
+      reg_check(UPDATE_COUNT_ADDR, '0, "UPDATE_COUNT after a refused write");
+      reg_check(SET_COUNT_ADDR, '0, "SET_COUNT after a refused write");
+
+      // Byte strobes and reserved bits of CTRL and CONFIG, with receive kept off
+      stream_mode = STREAM_IDLE;
+      sb_drop_ok  = 1'b1;
+      old = CONFIG_RESET;
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        value = bench_rand();
+        strobe_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+        write_resp(CONFIG_ADDR, value, 4'(strobe), OKAY);
+        expected = ((old & ~strobe_mask) | (value & strobe_mask)) & CONFIG_FIELDS;
+        reg_check(CONFIG_ADDR, expected, $sformatf("CONFIG after wstrb %b", 4'(strobe)));
+        old = expected;
+      end
+      write_resp(CONFIG_ADDR, 32'hFFFF_FFFF, 4'hF, OKAY);
+      reg_check(CONFIG_ADDR, CONFIG_FIELDS, "CONFIG reserved bits");
+      write_resp(CTRL_ADDR, 32'hFFFF_FFFA, 4'hE, OKAY);
+      reg_check(CTRL_ADDR, '0, "CTRL after a write without byte 0");
+      write_resp(CTRL_ADDR, 32'hFFFF_FFFC, 4'h1, OKAY);
+      reg_check(CTRL_ADDR, 32'h4, "CTRL reserved bits");
+      write_resp(CTRL_ADDR, 32'h0000_0006, 4'h0, OKAY);
+      reg_check(CTRL_ADDR, 32'h4, "CTRL after a write without strobes");
+      write_resp(CTRL_ADDR, '0, 4'hF, OKAY);
+
+      // Write and read at once: the write is taken first
+      value = bench_rand() & CONFIG_FIELDS;
+      fork
+        write_resp(CONFIG_ADDR, value, 4'hF, OKAY);
+        axi_read(CONFIG_ADDR, read_data, read_resp_code, 0);
+      join
+      if (read_resp_code != OKAY || read_data != value)
+        fail($sformatf("CONFIG read beside its write: %s 0x%08h, expected 0x%08h",
+                       resp_name(read_resp_code), read_data, value));
+      value = bench_rand();
+      fork
+        write_resp(MATRIX_ADDR + 12'h010, value, 4'hF, OKAY);
+        axi_read(MATRIX_ADDR + 12'h010, read_data, read_resp_code, 0);
+      join
+      if (read_resp_code != OKAY || read_data != value)
+        fail($sformatf("MATRIX_4 read beside its write: %s 0x%08h, expected 0x%08h",
+                       resp_name(read_resp_code), read_data, value));
+
+      // Writes and reads overlapping at random offsets. A read taken before
+      // the write returns the old value, one taken after it the new value.
+      reg_read(CONFIG_ADDR, old);
+      for (int round = 0; round < 16; round++) begin
+        int          aw_delay, w_delay, ar_delay;
+        realtime     write_end;
+        logic [31:0] next;
+        next     = bench_rand() & CONFIG_FIELDS;
+        aw_delay = int'(bench_rand() % 4);
+        w_delay  = int'(bench_rand() % 4);
+        ar_delay = int'(bench_rand() % 6);
+        fork
+          begin
+            axi_write(CONFIG_ADDR, next, 4'hF, resp, aw_delay, w_delay);
+            write_end = $realtime;
+          end
+          axi_read(CONFIG_ADDR, read_data, read_resp_code, ar_delay);
+        join
+        if (resp != OKAY || read_resp_code != OKAY)
+          fail($sformatf("overlapping CONFIG accesses answered %s and %s", resp_name(resp),
+                         resp_name(read_resp_code)));
+        else if (read_data != old && read_data != next)
+          fail($sformatf("CONFIG read beside a write gives 0x%08h, neither 0x%08h nor 0x%08h",
+                         read_data, old, next));
+        else if (read_data == old && old != next && last_r_time > write_end)
+          fail("CONFIG read answered after the write still shows the old value");
+        else if (read_data == next && old != next && last_r_time < write_end)
+          fail("CONFIG read answered before the write already shows the new value");
+        old = next;
+      end
+
+      // Address and data in either order
+      value = bench_rand() & CONFIG_FIELDS;
+      axi_write(CONFIG_ADDR, value, 4'hF, resp, 3, 0);
+      if (resp != OKAY) fail("CONFIG write with W before AW refused");
+      reg_check(CONFIG_ADDR, value, "CONFIG written W first");
+      value = bench_rand() & CONFIG_FIELDS;
+      axi_write(CONFIG_ADDR, value, 4'hF, resp, 0, 4);
+      if (resp != OKAY) fail("CONFIG write with AW before W refused");
+      reg_check(CONFIG_ADDR, value, "CONFIG written AW first");
+
+      // Partial strobes on core resources
+      reg_write(MATRIX_ADDR + 12'h00C, 32'h1234_5678);
+      write_resp(MATRIX_ADDR + 12'h00C, 32'hFFFF_FFFF, 4'hE, SLVERR);
+      write_resp(MATRIX_ADDR + 12'h00C, 32'hFFFF_FFFF, 4'h0, SLVERR);
+      reg_check(MATRIX_ADDR + 12'h00C, 32'h1234_5678, "MATRIX_3 after refused partial writes");
+      t_shadow = random_taps(500);
+      write_resp(TAP_ADDR, tap_write_value(t_shadow, 0), 4'h7, SLVERR);
+      write_resp(TAP_ADDR + 12'h4, tap_write_value(t_shadow, 1), 4'h3, SLVERR);
+      write_resp(CMD_ADDR, COMMIT, 4'h1, SLVERR);
+      check_taps('0, "taps after refused partial writes");
+      commit_taps('0);
+
+      // Reserved bits of TAP and CMD
+      for (int k = 0; k < taps; k++)
+        reg_write(TAP_ADDR + 12'(4 * k), tap_write_value(t_shadow, k) | 32'hFC00_FC00);
+      write_resp(CMD_ADDR, 32'hFFFF_FFFC, 4'hF, OKAY);
+      core_wait(20);
+      check_taps('0, "taps after CMD with only reserved bits");
+      commit_taps(t_shadow);
+
+      // START with receive off is dropped, and START with partial strobes refused
+      reg_write(CONFIG_ADDR, config_value(11, 0, 0));
+      stream_density = 90;
+      stream_mode    = STREAM_RANDOM;
+      write_resp(CMD_ADDR, START, 4'hF, OKAY);
+      expect_no_update(300, 0, "START with receive off");
+      rx_set(1'b1, '0);
+      expect_no_update(300, 0, "receive on after a dropped START");
+      write_resp(CMD_ADDR, START, 4'h1, SLVERR);
+      write_resp(CMD_ADDR, START, 4'h3, SLVERR);
+      write_resp(CMD_ADDR, START, 4'h0, SLVERR);
+      expect_no_update(300, 0, "START with partial strobes");
+
+      // Tap writes and commits refused while an update and a solve run
+      t = random_taps(400);
+      write_shadow(t);
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
+      write_resp(TAP_ADDR, tap_write_value(t_shadow, 0), 4'hF, SLVERR);
+      write_resp(CMD_ADDR, COMMIT, 4'hF, SLVERR);
+      write_resp(CMD_ADDR, START | COMMIT, 4'hF, SLVERR);
+      write_resp(CMD_ADDR, START, 4'hF, OKAY);
+      reg_read(TAP_ADDR, data);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(11, 0), "solve does not start");
+      write_resp(TAP_ADDR + 12'h4, tap_write_value(t_shadow, 1), 4'hF, SLVERR);
+      write_resp(CMD_ADDR, COMMIT, 4'hF, SLVERR);
+      wait_update_count(1, 2000);
+      check_taps(t_shadow, "taps after refused commits");
+      commit_taps(t);
+
+      // START and COMMIT in one write: the commit comes first, then the update
+      t_shadow = random_taps(300);
+      write_shadow(t_shadow);
+      sb_hold();
+      reg_write(CMD_ADDR, START | COMMIT);
+      settle_taps(t);
+      if (t !== t_shadow)
+        fail($sformatf("taps after START with COMMIT 0x%020h, expected 0x%020h", t, t_shadow));
+      wait_update_count(2, update_cycles_max(11, 0));
+      check_taps(t_shadow, "taps after an update without COMMIT_EN");
+      t = t_shadow;
+
+      // A matrix access pending in a solve when a core reset starts
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(11, 0), "solve does not start");
+      fork
+        begin
+          axi_read(MATRIX_ADDR + 12'h010, read_data, read_resp_code, 0);
+        end
+        begin
+          cfg_wait(3);
+          core_reset_assert();
+        end
+      join
+      if (read_resp_code != SLVERR)
+        fail($sformatf("matrix read pending across a core reset answered %s", resp_name(read_resp_code)));
+
+      // Core resources during the reset, cfg registers beside them
+      wait_status(STATUS_CORE_RESET, STATUS_CORE_RESET, 100, "STATUS.CORE_RESET does not rise");
+      read_resp(TAP_ADDR, data, SLVERR);
+      write_resp(TAP_ADDR, '0, 4'hF, SLVERR);
+      write_resp(CMD_ADDR, COMMIT, 4'hF, SLVERR);
+      read_resp(MATRIX_ADDR, data, SLVERR);
+      write_resp(MATRIX_ADDR, '0, 4'hF, SLVERR);
+      read_resp(COEF_ADDR, data, SLVERR);
+      read_resp(COEF_ADDR + 12'h4, data, OKAY);
+      read_resp(CTRL_ADDR, data, OKAY);
+      read_resp(UPDATE_COUNT_ADDR, data, OKAY);
+      read_resp(ID_ADDR, data, OKAY);
+      cfg_wait(2);
+      core_reset_release();
+      core_reset_settle();
+
+      // Every access after the reset is answered OKAY
+      reg_check(UPDATE_COUNT_ADDR, '0, "UPDATE_COUNT after a core reset");
+      reg_check(MATRIX_ADDR + 12'h00C, 32'h1234_5678, "MATRIX_3 kept through a core reset");
+      write_shadow(t);
+      commit_taps(t);
+      reg_read(COEF_ADDR, data);
+      if (data != '0) fail($sformatf("COEF_RE_0 reads 0x%08h after a core reset", data));
+      bench_finish();
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  Runs runs;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    verbose = $test$plusargs("verbose");
+    wait (clocks_on);
+    runs = new;
+    case (test_name)
+      "workload", "multiblock", "bands1", "saturation": begin
+        runs.test_case_run();
+        runs.bench_finish();
+      end
+      "reset_core": runs.test_reset_core();
+      "reset_cfg":  runs.test_reset_cfg();
+      "rx_toggle":  runs.test_rx_toggle();
+      "memories":   runs.test_memories();
+      "axi_errors": runs.test_axi_errors();
+      default:      abort($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
