@@ -9,14 +9,16 @@ import pathlib
 TARGET = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "qec_twiddle_rom.sv"
 
 
+# Every band bin is a multiple of four, so only every fourth entry of the
+# quarter wave is ever read, and the table keeps those 33.
 def quarter_wave():
-    return [math.floor(1024 * math.sin(2 * math.pi * m / 512) + 0.5) for m in range(129)]
+    return [math.floor(1024 * math.sin(2 * math.pi * m / 512) + 0.5) for m in range(0, 129, 4)]
 
 
 def table_lines(values):
     lines = []
     for m, q in enumerate(values):
-        label = f"8'd{m}:"
+        label = f"6'd{m}:"
         lines.append(f"      {label:<9}quarter_wave = 11'd{q};")
     return lines
 
@@ -28,16 +30,16 @@ HEAD = """\
 
 module qec_twiddle_rom (
   input  logic               clk,
-  input  logic [8:0]         phase0,
-  input  logic [8:0]         phase1,
+  input  logic [6:0]         phase0,
+  input  logic [6:0]         phase1,
   output logic signed [11:0] cosine0,
   output logic signed [11:0] sine0,
   output logic signed [11:0] cosine1,
   output logic signed [11:0] sine1
 );
 
-  // Quarter wave
-  function automatic logic [10:0] quarter_wave(input logic [7:0] m);
+  // Quarter wave at every fourth point, Q[4 m]
+  function automatic logic [10:0] quarter_wave(input logic [5:0] m);
     case (m)
 """
 
@@ -46,20 +48,20 @@ TAIL = """\
     endcase
   endfunction
 
-  // Quadrant logic, result {C[p], S[p]}
-  function automatic logic [23:0] cosine_sine(input logic [8:0] p);
+  // Quadrant logic on p / 4, result {C[p], S[p]}
+  function automatic logic [23:0] cosine_sine(input logic [6:0] p);
     logic [1:0]         quadrant;
-    logic [7:0]         offset;
+    logic [5:0]         offset;
     logic [10:0]        near;
     logic [10:0]        far;
     logic signed [11:0] sine_magnitude;
     logic signed [11:0] cosine_magnitude;
     logic               sine_negative;
     logic               cosine_negative;
-    quadrant = p[8:7];
-    offset = {1'b0, p[6:0]};
+    quadrant = p[6:5];
+    offset = {1'b0, p[4:0]};
     near = quarter_wave(offset);
-    far = quarter_wave(8'd128 - offset);
+    far = quarter_wave(6'd32 - offset);
     sine_magnitude = quadrant[0] ? {1'b0, far} : {1'b0, near};
     cosine_magnitude = quadrant[0] ? {1'b0, near} : {1'b0, far};
     sine_negative = quadrant[1];

@@ -334,8 +334,8 @@ module qec_engine
 
   qec_twiddle_rom u_twiddle_rom (
     .clk     (clk),
-    .phase0  ({phase0, 2'b00}),
-    .phase1  ({phase1, 2'b00}),
+    .phase0  (phase0),
+    .phase1  (phase1),
     .cosine0 (cosine0),
     .sine0   (sine0),
     .cosine1 (cosine1),

@@ -4,164 +4,68 @@
 
 module qec_twiddle_rom (
   input  logic               clk,
-  input  logic [8:0]         phase0,
-  input  logic [8:0]         phase1,
+  input  logic [6:0]         phase0,
+  input  logic [6:0]         phase1,
   output logic signed [11:0] cosine0,
   output logic signed [11:0] sine0,
   output logic signed [11:0] cosine1,
   output logic signed [11:0] sine1
 );
 
-  // Quarter wave
-  function automatic logic [10:0] quarter_wave(input logic [7:0] m);
+  // Quarter wave at every fourth point, Q[4 m]
+  function automatic logic [10:0] quarter_wave(input logic [5:0] m);
     case (m)
-      8'd0:    quarter_wave = 11'd0;
-      8'd1:    quarter_wave = 11'd13;
-      8'd2:    quarter_wave = 11'd25;
-      8'd3:    quarter_wave = 11'd38;
-      8'd4:    quarter_wave = 11'd50;
-      8'd5:    quarter_wave = 11'd63;
-      8'd6:    quarter_wave = 11'd75;
-      8'd7:    quarter_wave = 11'd88;
-      8'd8:    quarter_wave = 11'd100;
-      8'd9:    quarter_wave = 11'd113;
-      8'd10:   quarter_wave = 11'd125;
-      8'd11:   quarter_wave = 11'd138;
-      8'd12:   quarter_wave = 11'd150;
-      8'd13:   quarter_wave = 11'd163;
-      8'd14:   quarter_wave = 11'd175;
-      8'd15:   quarter_wave = 11'd187;
-      8'd16:   quarter_wave = 11'd200;
-      8'd17:   quarter_wave = 11'd212;
-      8'd18:   quarter_wave = 11'd224;
-      8'd19:   quarter_wave = 11'd237;
-      8'd20:   quarter_wave = 11'd249;
-      8'd21:   quarter_wave = 11'd261;
-      8'd22:   quarter_wave = 11'd273;
-      8'd23:   quarter_wave = 11'd285;
-      8'd24:   quarter_wave = 11'd297;
-      8'd25:   quarter_wave = 11'd309;
-      8'd26:   quarter_wave = 11'd321;
-      8'd27:   quarter_wave = 11'd333;
-      8'd28:   quarter_wave = 11'd345;
-      8'd29:   quarter_wave = 11'd357;
-      8'd30:   quarter_wave = 11'd369;
-      8'd31:   quarter_wave = 11'd380;
-      8'd32:   quarter_wave = 11'd392;
-      8'd33:   quarter_wave = 11'd403;
-      8'd34:   quarter_wave = 11'd415;
-      8'd35:   quarter_wave = 11'd426;
-      8'd36:   quarter_wave = 11'd438;
-      8'd37:   quarter_wave = 11'd449;
-      8'd38:   quarter_wave = 11'd460;
-      8'd39:   quarter_wave = 11'd472;
-      8'd40:   quarter_wave = 11'd483;
-      8'd41:   quarter_wave = 11'd494;
-      8'd42:   quarter_wave = 11'd505;
-      8'd43:   quarter_wave = 11'd516;
-      8'd44:   quarter_wave = 11'd526;
-      8'd45:   quarter_wave = 11'd537;
-      8'd46:   quarter_wave = 11'd548;
-      8'd47:   quarter_wave = 11'd558;
-      8'd48:   quarter_wave = 11'd569;
-      8'd49:   quarter_wave = 11'd579;
-      8'd50:   quarter_wave = 11'd590;
-      8'd51:   quarter_wave = 11'd600;
-      8'd52:   quarter_wave = 11'd610;
-      8'd53:   quarter_wave = 11'd620;
-      8'd54:   quarter_wave = 11'd630;
-      8'd55:   quarter_wave = 11'd640;
-      8'd56:   quarter_wave = 11'd650;
-      8'd57:   quarter_wave = 11'd659;
-      8'd58:   quarter_wave = 11'd669;
-      8'd59:   quarter_wave = 11'd678;
-      8'd60:   quarter_wave = 11'd688;
-      8'd61:   quarter_wave = 11'd697;
-      8'd62:   quarter_wave = 11'd706;
-      8'd63:   quarter_wave = 11'd715;
-      8'd64:   quarter_wave = 11'd724;
-      8'd65:   quarter_wave = 11'd733;
-      8'd66:   quarter_wave = 11'd742;
-      8'd67:   quarter_wave = 11'd750;
-      8'd68:   quarter_wave = 11'd759;
-      8'd69:   quarter_wave = 11'd767;
-      8'd70:   quarter_wave = 11'd775;
-      8'd71:   quarter_wave = 11'd784;
-      8'd72:   quarter_wave = 11'd792;
-      8'd73:   quarter_wave = 11'd799;
-      8'd74:   quarter_wave = 11'd807;
-      8'd75:   quarter_wave = 11'd815;
-      8'd76:   quarter_wave = 11'd822;
-      8'd77:   quarter_wave = 11'd830;
-      8'd78:   quarter_wave = 11'd837;
-      8'd79:   quarter_wave = 11'd844;
-      8'd80:   quarter_wave = 11'd851;
-      8'd81:   quarter_wave = 11'd858;
-      8'd82:   quarter_wave = 11'd865;
-      8'd83:   quarter_wave = 11'd872;
-      8'd84:   quarter_wave = 11'd878;
-      8'd85:   quarter_wave = 11'd885;
-      8'd86:   quarter_wave = 11'd891;
-      8'd87:   quarter_wave = 11'd897;
-      8'd88:   quarter_wave = 11'd903;
-      8'd89:   quarter_wave = 11'd909;
-      8'd90:   quarter_wave = 11'd915;
-      8'd91:   quarter_wave = 11'd920;
-      8'd92:   quarter_wave = 11'd926;
-      8'd93:   quarter_wave = 11'd931;
-      8'd94:   quarter_wave = 11'd936;
-      8'd95:   quarter_wave = 11'd941;
-      8'd96:   quarter_wave = 11'd946;
-      8'd97:   quarter_wave = 11'd951;
-      8'd98:   quarter_wave = 11'd955;
-      8'd99:   quarter_wave = 11'd960;
-      8'd100:  quarter_wave = 11'd964;
-      8'd101:  quarter_wave = 11'd968;
-      8'd102:  quarter_wave = 11'd972;
-      8'd103:  quarter_wave = 11'd976;
-      8'd104:  quarter_wave = 11'd980;
-      8'd105:  quarter_wave = 11'd983;
-      8'd106:  quarter_wave = 11'd987;
-      8'd107:  quarter_wave = 11'd990;
-      8'd108:  quarter_wave = 11'd993;
-      8'd109:  quarter_wave = 11'd996;
-      8'd110:  quarter_wave = 11'd999;
-      8'd111:  quarter_wave = 11'd1002;
-      8'd112:  quarter_wave = 11'd1004;
-      8'd113:  quarter_wave = 11'd1007;
-      8'd114:  quarter_wave = 11'd1009;
-      8'd115:  quarter_wave = 11'd1011;
-      8'd116:  quarter_wave = 11'd1013;
-      8'd117:  quarter_wave = 11'd1015;
-      8'd118:  quarter_wave = 11'd1016;
-      8'd119:  quarter_wave = 11'd1018;
-      8'd120:  quarter_wave = 11'd1019;
-      8'd121:  quarter_wave = 11'd1020;
-      8'd122:  quarter_wave = 11'd1021;
-      8'd123:  quarter_wave = 11'd1022;
-      8'd124:  quarter_wave = 11'd1023;
-      8'd125:  quarter_wave = 11'd1023;
-      8'd126:  quarter_wave = 11'd1024;
-      8'd127:  quarter_wave = 11'd1024;
-      8'd128:  quarter_wave = 11'd1024;
+      6'd0:    quarter_wave = 11'd0;
+      6'd1:    quarter_wave = 11'd50;
+      6'd2:    quarter_wave = 11'd100;
+      6'd3:    quarter_wave = 11'd150;
+      6'd4:    quarter_wave = 11'd200;
+      6'd5:    quarter_wave = 11'd249;
+      6'd6:    quarter_wave = 11'd297;
+      6'd7:    quarter_wave = 11'd345;
+      6'd8:    quarter_wave = 11'd392;
+      6'd9:    quarter_wave = 11'd438;
+      6'd10:   quarter_wave = 11'd483;
+      6'd11:   quarter_wave = 11'd526;
+      6'd12:   quarter_wave = 11'd569;
+      6'd13:   quarter_wave = 11'd610;
+      6'd14:   quarter_wave = 11'd650;
+      6'd15:   quarter_wave = 11'd688;
+      6'd16:   quarter_wave = 11'd724;
+      6'd17:   quarter_wave = 11'd759;
+      6'd18:   quarter_wave = 11'd792;
+      6'd19:   quarter_wave = 11'd822;
+      6'd20:   quarter_wave = 11'd851;
+      6'd21:   quarter_wave = 11'd878;
+      6'd22:   quarter_wave = 11'd903;
+      6'd23:   quarter_wave = 11'd926;
+      6'd24:   quarter_wave = 11'd946;
+      6'd25:   quarter_wave = 11'd964;
+      6'd26:   quarter_wave = 11'd980;
+      6'd27:   quarter_wave = 11'd993;
+      6'd28:   quarter_wave = 11'd1004;
+      6'd29:   quarter_wave = 11'd1013;
+      6'd30:   quarter_wave = 11'd1019;
+      6'd31:   quarter_wave = 11'd1023;
+      6'd32:   quarter_wave = 11'd1024;
       default: quarter_wave = 11'd0;
     endcase
   endfunction
 
-  // Quadrant logic, result {C[p], S[p]}
-  function automatic logic [23:0] cosine_sine(input logic [8:0] p);
+  // Quadrant logic on p / 4, result {C[p], S[p]}
+  function automatic logic [23:0] cosine_sine(input logic [6:0] p);
     logic [1:0]         quadrant;
-    logic [7:0]         offset;
+    logic [5:0]         offset;
     logic [10:0]        near;
     logic [10:0]        far;
     logic signed [11:0] sine_magnitude;
     logic signed [11:0] cosine_magnitude;
     logic               sine_negative;
     logic               cosine_negative;
-    quadrant = p[8:7];
-    offset = {1'b0, p[6:0]};
+    quadrant = p[6:5];
+    offset = {1'b0, p[4:0]};
     near = quarter_wave(offset);
-    far = quarter_wave(8'd128 - offset);
+    far = quarter_wave(6'd32 - offset);
     sine_magnitude = quadrant[0] ? {1'b0, far} : {1'b0, near};
     cosine_magnitude = quadrant[0] ? {1'b0, near} : {1'b0, far};
     sine_negative = quadrant[1];

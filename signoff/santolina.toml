@@ -68,3 +68,17 @@ reason = "reset pins from the chip's reset controller, each synchronized by two 
 [power]
 workload = "test=workload"
 to_ns    = "idle_start_ns"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "qec_regs"
+text   = ["default: begin"]
+reason = "every state code of the two transfer state machines is named in its case, so the default arms only recover an illegal code that no input sequence produces"
+
+[[coverage.exclude]]
+module = "qec_twiddle_rom"
+text   = ["default: quarter_wave"]
+reason = "the table index is an offset from 0 to 31 or 32 minus it, so it never exceeds 32"

@@ -1420,7 +1420,10 @@ module santolina_tb;
       reg_write(CMD_ADDR, START);
       wait_update_count(1, update_cycles_max(7, 0));
       settle_taps(t_solved);
+
+      // The holding register keeps c_1 until the cfg reset clears it
       read_coefficient(1, entry);
+      if (entry[63:32] == '0) fail("c_1.im is zero, so the holding register check below proves nothing");
 
       // Registers away from their reset values, three tap writes and three
       // CMD writes, then the cfg reset in mid-traffic
