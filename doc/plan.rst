@@ -25,6 +25,34 @@ cells at N = 3 and 47,819 at N = 4, so N is set to 4, the value nearest
 50,000 (runs, record of the tap-count trial). Every figure below that
 depends on N is given for N = 4.
 
+The targets are listed below. They hold on the routed design at SS,
+0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+.. table:: Targets
+
+   ==============================  ==============================================
+   Item                            Target
+   ==============================  ==============================================
+   clk_core                        1.0 GHz
+   clk_cfg                         500 MHz, synchronous with clk_core
+   Scan shift                      100 MHz on both clock ports
+   Uncertainty                     30 ps setup, 8 ps hold
+   Sample input delay              400 ps (decimator at the west edge)
+   Sample output delay             450 ps (channelizer to the east)
+   AXI4-Lite input and output      1,000 ps
+   Throughput                      2 samples a clock
+   Latency                         8 cycles or fewer, constant (6 by design)
+   Sweep and tap update            256 x bands + 800 cycles
+   Outline                         rectangle 1.5:1, 53% starting utilization
+   Layers                          signals M1 to M7, power M8 and M9
+   Static IR drop                  3% per rail
+   Vt mix                          LVT unrestricted, SLVT at most 35% of cells
+   Idle power                      standard-cell power at most 15% of full load
+   ==============================  ==============================================
+
+Idle means receive disabled during the TDD transmit slots, with the engine
+parked and clk_cfg running.
+
 2. Units
 ========
 

@@ -2,83 +2,11 @@
 # santolina.toml : sign-off configuration of the santolina macro
 # ============================================================================
 
-include = "signoff/santolina.limits.toml"
-design  = "design.json"
-patience = 4
+include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
-# clk_cfg is clk_core divided by two in the chip's clock controller, with
-# rising edges aligned at the pins, so the two are timed as synchronous.
-related_clocks = [["clk_core", "clk_cfg"]]
-
-# ----------------------------------------------------------------------------
-# Implementation files
-# ----------------------------------------------------------------------------
-
-[files]
-synth = "build/flow/results/asap7/santolina/base/1_synth.v"
-odb   = "build/flow/results/asap7/santolina/base/6_final.odb"
-gds   = "build/flow/results/asap7/santolina/base/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["flow/santolina.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/santolina.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros and their plain-overwrite models
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/sram/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["sim/sram/fakeram7_128x64.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["sim/sram/fakeregfile_64x64.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/sram/fakeram7_256x32.v"]
-
-# ----------------------------------------------------------------------------
-# Asynchronous inputs
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["func"]
-reason = "reset pins from the chip's reset controller, each synchronized by two flip-flops on its own clock"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
+# Full load: the workload's traffic, from its first sample word to the
+# start of its idle segment
 [power]
 workload = "test=workload"
+from_ns  = "traffic_start_ns"
 to_ns    = "idle_start_ns"
-
-# ----------------------------------------------------------------------------
-# Coverage exclusions
-# ----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "qec_regs"
-text   = ["default: begin"]
-reason = "every state code of the two transfer state machines is named in its case, so the default arms only recover an illegal code that no input sequence produces"
-
-[[coverage.exclude]]
-module = "qec_twiddle_rom"
-text   = ["default: quarter_wave"]
-reason = "the table index is an offset from 0 to 31 or 32 minus it, so it never exceeds 32"

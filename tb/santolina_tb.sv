@@ -277,6 +277,7 @@ module santolina_tb;
   int           stimulus_next    = 0;
   int           stream_index     = -1;
   longint       file_first_cycle = -1;
+  realtime      file_first_time;
   longint       file_last_cycle  = -1;
   longint       file_first_out   = -1;
 
@@ -471,7 +472,10 @@ module santolina_tb;
             data         = stimulus[stimulus_next];
             stream_index = stimulus_next;
             stimulus_next++;
-            if (file_first_cycle < 0) file_first_cycle = cycle;
+            if (file_first_cycle < 0) begin
+              file_first_cycle = cycle;
+              file_first_time  = $realtime;
+            end
             file_last_cycle = cycle;
           end
         end
@@ -1279,6 +1283,7 @@ module santolina_tb;
                  2.0 * file_words_out / (file_last_cycle - file_first_cycle + 1));
         $display("FIGURE latency_cycles %0d", file_first_out - file_first_cycle);
         $display("FIGURE update_cycles %0d", update_cycles);
+        $display("FIGURE traffic_start_ns %0.3f", file_first_time);
         $display("FIGURE idle_start_ns %0.3f", idle_start);
         $display("FIGURE idle_end_ns %0.3f", idle_end);
       end

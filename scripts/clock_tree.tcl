@@ -1,0 +1,227 @@
+# ============================================================================
+# clock_tree.tcl : clock insertion delay and skew at SS
+# ============================================================================
+# Run from the repository root:
+#   openroad -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
+# CLOCK_TREE_ODB names the database (default 4_cts.odb), and CLOCK_TREE_SPEF
+# a SPEF to use instead of placement estimates.
+
+set insertion_limit_ps 300.0
+
+# SRAM clock pins may lie this far outside the registers' arrival range,
+# the setup uncertainty that the SDC allows for the tree.
+set sram_margin_ps 30.0
+
+set clocks {clk_core clk_cfg}
+set results build/flow/results/asap7/santolina/base
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc give_up {message} {
+    puts "clock_tree: FAIL cannot run, $message"
+    exit 1
+}
+
+proc ps {value} {
+    return [format %.1f $value]
+}
+
+# Arrival of the rising clock edge at a pin, early and late, in ps
+proc arrivals {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+        give_up "no clock arrival at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+# An error anywhere below ends the run with a FAIL line.
+if {[catch {
+
+set odb_file   [setting CLOCK_TREE_ODB $results/4_cts.odb]
+set spef_file  [setting CLOCK_TREE_SPEF ""]
+
+set_thread_count 4
+
+# ============================================================================
+# Libraries, database and constraints
+# ============================================================================
+
+if {![file exists $odb_file]} {
+    give_up "no database $odb_file"
+}
+
+foreach flavour {L R SL} {
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}VT_SS_nldm_*.lib*]
+    if {[llength $files] != 5} {
+        give_up "found [llength $files] of 5 SS libraries for ${flavour}VT in $lib_dir"
+    }
+    foreach file $files {
+        read_liberty $file
+    }
+}
+
+read_db $odb_file
+set block [ord::get_db_block]
+
+# SRAM views, by the masters that the database holds
+set srams {}
+set sram_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams [$inst getName]
+        dict set sram_masters [[$inst getMaster] getName] 1
+    }
+}
+foreach master [dict keys $sram_masters] {
+    if {![file exists $lib_dir/$master.lib]} {
+        give_up "no Liberty view $lib_dir/$master.lib"
+    }
+    read_liberty $lib_dir/$master.lib
+}
+
+# Every cell with a function needs a timing view.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [[$inst getMaster] getType]
+}
+dict for {master type} $masters {
+    if {$type in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+        give_up "no Liberty view of $master"
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc flow/santolina.sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {$spef_file ne ""} {
+    if {![file exists $spef_file]} {
+        give_up "no SPEF $spef_file"
+    }
+    read_spef $spef_file
+    set parasitics "from [file tail $spef_file]"
+} else {
+    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+    source flow/layer_rc.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+puts "Clock tree of $odb_file at SS, parasitics $parasitics"
+puts ""
+
+set failures {}
+set figures {}
+
+foreach clock $clocks {
+    # Register sinks: flip-flops and latches, macros apart
+    set registers {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] ni $srams} {
+            lappend registers $pin
+        }
+    }
+    if {[llength $registers] == 0} {
+        give_up "$clock reaches no register"
+    }
+
+    set earliest 1e9
+    set latest  -1e9
+    set sum      0.0
+    foreach pin $registers {
+        lassign [arrivals $pin] early late
+        set earliest [expr {min($earliest, $early)}]
+        set latest   [expr {max($latest, $late)}]
+        set sum      [expr {$sum + ($early + $late) / 2.0}]
+    }
+    set count [llength $registers]
+
+    # SRAM sinks: every macro input that this clock reaches
+    set sram_pins {}
+    foreach name $srams {
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set pin_clocks [get_property $pin clocks]
+            if {[llength $pin_clocks] == 0 || $clock ni [get_name $pin_clocks]} continue
+            lappend sram_pins $pin
+        }
+    }
+
+    set sink_earliest $earliest
+    set sink_latest   $latest
+    set rows {}
+    foreach pin $sram_pins {
+        lassign [arrivals $pin] early late
+        set sink_earliest [expr {min($sink_earliest, $early)}]
+        set sink_latest   [expr {max($sink_latest, $late)}]
+        set sum           [expr {$sum + ($early + $late) / 2.0}]
+        lappend rows [list [get_full_name $pin] $early $late]
+    }
+    incr count [llength $sram_pins]
+
+    set insertion [expr {$sum / $count}]
+    set skew      [expr {$sink_latest - $sink_earliest}]
+
+    # Table
+    puts [format "  %-34s %7s %10s %10s" $clock sinks "earliest" "latest"]
+    puts [format "  %-34s %7d %10s %10s" registers [llength $registers] [ps $earliest] [ps $latest]]
+    foreach row $rows {
+        lassign $row name early late
+        puts [format "  %-34s %7d %10s %10s" $name 1 [ps $early] [ps $late]]
+    }
+    if {[llength $rows] == 0} {
+        puts [format "  %-34s %7d" "SRAM clock pins" 0]
+    }
+    puts [format "  %-34s %7s %10s ps, skew %s ps (late max - early min)" \
+              "insertion delay (mean)" "" [ps $insertion] [ps $skew]]
+    puts ""
+
+    # Checks
+    if {$insertion >= $insertion_limit_ps} {
+        lappend failures "$clock insertion delay [ps $insertion] ps not under [ps $insertion_limit_ps] ps"
+    }
+    foreach row $rows {
+        lassign $row name early late
+        if {$early < $earliest - $sram_margin_ps || $late > $latest + $sram_margin_ps} {
+            lappend failures "$name at [ps $early] to [ps $late] ps, outside the registers'\
+                [ps $earliest] to [ps $latest] ps by more than [ps $sram_margin_ps] ps"
+        }
+    }
+    lappend figures "$clock insertion [ps $insertion] ps skew [ps $skew] ps"
+}
+
+} message]} {
+    give_up $message
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+foreach failure $failures {
+    puts "  failed: $failure"
+}
+set summary "[join $figures {, }] (limit [ps $insertion_limit_ps] ps, SRAM margin [ps $sram_margin_ps] ps)"
+if {[llength $failures] > 0} {
+    puts "clock_tree: FAIL $summary"
+    exit 1
+}
+puts "clock_tree: PASS $summary"
+exit 0
