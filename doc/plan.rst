@@ -500,10 +500,35 @@ latency, and a new update needs a new start.
 ----------
 
 The two modes are func (scan_en held at 0) and shift (scan_en held at 1,
-100 MHz on both clock ports). Full scan uses 16 chains of balanced length,
-stitched by location after global placement. clk_cfg flip-flops form chains
-of their own or meet a lockup latch where a chain changes clock, and no
-chain ends on the first stage of a synchronizer.
+100 MHz on both clock ports). Full scan uses 16 chains, from scan_in[k] to
+scan_out[k], stitched by location after global placement
+(``flow/scan_stitch.tcl``). Their lengths differ by one flip-flop at most,
+and the 6,414 scan flip-flops of the first placement give chains of 400 and
+401. The chains are listed below.
+
+.. table:: Scan chains
+
+   =======================  =====  ===========================  ============
+   Chains                   Flops  Clock                        Lockup latch
+   =======================  =====  ===========================  ============
+   Clock bands, 13 chains   401    clk_core                     none
+   Clock bands, 2 chains    400    clk_core                     none
+   Mixed, 1 chain           401    clk_cfg (202), clk_core      one DLLx1
+   =======================  =====  ===========================  ============
+
+The clk_cfg flip-flops are too few for a chain of their own. They lead one
+chain, and the clk_core flip-flops nearest to them complete it. A lockup
+latch on the clk_cfg leaf, open while clk_cfg is low, sits where the clock
+changes and adds no shift cycle. The other chains are horizontal bands of
+equal count, numbered from south to north, and run in a serpentine from the
+west side near scan_in to the east side near scan_out. The first stage of
+each reset synchronizer is followed in its chain by its second stage, so no
+chain ends on a first stage.
+
+The scan flip-flops have only a QN output, so a chain inverts once per
+flip-flop, and scan_out[k] shows the bit shifted in L cycles earlier,
+inverted when the chain length L is odd. A shift simulation of the final
+netlist (``scripts/scan_flush.py``) checks every chain.
 
 11. Unit Interfaces
 ===================
@@ -658,7 +683,27 @@ The pins are placed by edge as listed below.
 12.4 Figures of the first synthesis
 -----------------------------------
 
-Recorded from the first synthesis run (runs/).
+The outline was derived from the synthesis of the full design at N = 4
+(``flow/outline.tcl``, written by ``flow/make_outline.tcl``), as listed
+below.
+
+.. table:: Outline derivation
+
+   ==================================  ==================================
+   Item                                Value
+   ==================================  ==================================
+   Standard cells                      47,953 cells, 6,868.8 um2
+   Flip-flops                          6,414
+   Scan swap (SDFH over DFFHQN)        467.6 um2
+   Scan-replaced cell area             7,336.3 um2
+   Macros                              2,712.0 um2
+   Core at 53%, 1.5:1, on the grid     168.804 x 112.320 um (18,960 um2)
+   Core box                            2.160 2.160 170.964 114.480
+   Die                                 173.124 x 116.640 um
+   ==================================  ==================================
+
+The placed floorplan reads 53.16% utilization, cells and macros over the
+core, before taps and tie cells.
 
 13. Power Grid
 ==============

@@ -60,6 +60,27 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "reset pins from the chip's reset controller, each synchronized by two flip-flops on its own clock"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in shift mode the reset pins are held inactive and the synchronizer flip-flops shift scan data through their scan inputs"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, chains and port buffers are added after synthesis, at the floorplan and after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the mixed scan chain passes from clk_cfg to clk_core flip-flops"
+
 # ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------

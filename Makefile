@@ -1,0 +1,158 @@
+# ============================================================================
+# Makefile : implementation flow of santolina
+# ============================================================================
+
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME   ?= /opt/orfs/flow
+WORK        ?= $(ROOT)/build/flow
+DESIGN_JSON ?= $(ROOT)/design.json
+OUTLINE     ?= $(ROOT)/flow/outline.tcl
+
+# Four threads in every tool, so that runs repeat exactly
+NUM_CORES := 4
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+MAKEFLAGS   += --no-builtin-rules --no-print-directory
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+    DESIGN_JSON=$(DESIGN_JSON) \
+    OUTLINE_TCL=$(OUTLINE) \
+    WORK_HOME=$(WORK) \
+    NUM_CORES=$(NUM_CORES)
+
+RESULTS = $(WORK)/results/asap7/santolina/base
+KEYS    = $(WORK)/keys
+
+# ============================================================================
+# Stage keys
+# ============================================================================
+# A stage is redone when its key changes. The key hashes the content of the
+# stage's inputs: the previous stage's results, its own scripts, the flow
+# settings up to the end of its own section of config.mk, and the tools. A
+# key file is rewritten only when the hash differs, so make sees a new date
+# only then.
+
+define write_key
+mkdir -p $(KEYS)
+{ echo "$(ORFS)"; \
+  sed -n '1,/^# $(2)$$/p' $(ROOT)/flow/config.mk; \
+  sha256sum $(3); \
+  $(4); } | sha256sum > $(1).new
+cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+endef
+
+design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: FORCE
+FORCE:
+
+$(KEYS)/netlist: FORCE
+	$(call write_key,$@,Floorplan,\
+	    $(DESIGN_JSON) $(addprefix $(ROOT)/,$(design_sources)) $(ROOT)/flow/synth.tcl,\
+	    yosys -V)
+
+$(KEYS)/synth: FORCE | $(RESULTS)/1_2_yosys.v
+	$(call write_key,$@,Floorplan,\
+	    $(RESULTS)/1_2_yosys.v $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl,\
+	    openroad -version)
+
+$(KEYS)/floorplan: FORCE | $(RESULTS)/1_synth.odb $(OUTLINE)
+	$(call write_key,$@,Placement,\
+	    $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(OUTLINE) \
+	    $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/scan_replace.tcl \
+	    $(ROOT)/flow/pdn.tcl $(ROOT)/flow/layer_rc.tcl,\
+	    openroad -version)
+
+$(KEYS)/place: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call write_key,$@,Clock tree,\
+	    $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(ROOT)/flow/layer_rc.tcl \
+	    $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/report_place.tcl \
+	    $(ROOT)/flow/scan_stitch.tcl,\
+	    openroad -version)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: synth floorplan gpl place
+synth:     $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+gpl:       $(RESULTS)/3_3_place_gp.odb
+place:     $(RESULTS)/3_place.odb
+
+# Yosys gives the netlist, which the flow reads with the SDC into a database.
+$(RESULTS)/1_2_yosys.v: $(KEYS)/netlist
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(RESULTS)/1_synth.odb: $(KEYS)/synth
+	cp $(ROOT)/flow/santolina.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan
+	rm -f $(RESULTS)/2_*
+	$(ORFS) do-floorplan
+
+# Global placement alone, with the scan chains stitched, serves CI.
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/place
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place
+
+# ============================================================================
+# Outline
+# ============================================================================
+# flow/outline.tcl is committed. It is made from the first synthesis when
+# missing, and remade only on request with 'make outline'.
+
+$(OUTLINE): | $(RESULTS)/1_synth.odb
+	$(MAKE) outline
+
+.PHONY: outline
+outline: $(RESULTS)/1_synth.odb
+	SYNTH_ODB=$(RESULTS)/1_synth.odb OUTLINE_TCL=$(OUTLINE) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/make_outline.tcl
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The scan chains are stitched after global placement, in a later stage;
+# until then pass CHECK_FLOORPLAN_ARGS=--before-stitch.
+.PHONY: check-floorplan
+check-floorplan:
+	openroad -python -exit -no_splash -threads $(NUM_CORES) \
+	    $(ROOT)/scripts/check_floorplan.py --work $(WORK) $(CHECK_FLOORPLAN_ARGS)
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+# Bench, coverage and mutants on the RTL; the flow through global placement;
+# the floorplan and scan targets on the globally placed database; and
+# signoff's early check of constraints and taps on it.
+
+SIGNOFF     = signoff run $(ROOT)/signoff/santolina.toml -j $(NUM_CORES)
+SIGNOFF_OUT = $(ROOT)/build/signoff
+
+.PHONY: ci ci-function ci-early
+ci: ci-function gpl
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/3_3_place_gp.odb"
+	$(MAKE) ci-early
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK)
