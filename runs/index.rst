@@ -1,0 +1,19 @@
+=============
+Run Table
+=============
+
+Every implementation run that decided something is listed below, with the
+stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
+
+.. table:: Runs
+
+   ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================
+   No.  Purpose             Commit  Stage         WNS (ps)    TNS (ps)  Hold           DRC    Area and overflow
+   ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================
+   01   Tap count           41a9508 synthesis     n/a         n/a       n/a            n/a    42,856 cells at N = 3,
+                                                                                               48,258 at N = 4
+   02   First placement     6c9762b placement     0 (+228.7   0         51 endpoints   n/a    53.16% at floorplan,
+                                                  worst)                before tree           overflow 0.91
+   03   Bench, coverage,    faed267 RTL           n/a         n/a       n/a            n/a    9 runs pass, 100% lines
+        mutants                                                                               and branches
+   ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================
