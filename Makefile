@@ -8,14 +8,16 @@ WORK        ?= $(ROOT)/build/flow
 DESIGN_JSON ?= $(ROOT)/design.json
 OUTLINE     ?= $(ROOT)/flow/outline.tcl
 
-# Four threads in every tool, so that runs repeat exactly
-NUM_CORES := 4
+# Four threads in every tool, and eight in detailed routing, so that runs
+# repeat exactly
+NUM_CORES   := 4
+ROUTE_CORES := 8
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 MAKEFLAGS   += --no-builtin-rules --no-print-directory
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/config.mk \
     DESIGN_JSON=$(DESIGN_JSON) \
     OUTLINE_TCL=$(OUTLINE) \
@@ -32,7 +34,7 @@ KEYS    = $(WORK)/keys
 # stage's inputs: the previous stage's results, its own scripts, the flow
 # settings up to the end of its own section of config.mk, and the tools. A
 # key file is rewritten only when the hash differs, so make sees a new date
-# only then.
+# only then. The final stage reads the whole of config.mk.
 
 define write_key
 mkdir -p $(KEYS)
@@ -72,15 +74,43 @@ $(KEYS)/place: FORCE | $(RESULTS)/2_floorplan.odb
 	    $(ROOT)/flow/scan_stitch.tcl,\
 	    openroad -version)
 
+$(KEYS)/cts: FORCE | $(RESULTS)/3_place.odb
+	$(call write_key,$@,Global route,\
+	    $(RESULTS)/3_place.odb $(RESULTS)/2_floorplan.sdc $(ROOT)/flow/santolina.sdc \
+	    $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/cts_setup.tcl \
+	    $(ROOT)/flow/cts.tcl $(ROOT)/flow/timing_report.tcl,\
+	    openroad -version)
+
+$(KEYS)/grt: FORCE | $(RESULTS)/4_cts.odb
+	$(call write_key,$@,Detailed route,\
+	    $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROOT)/flow/layer_rc.tcl \
+	    $(ROOT)/flow/global_route.tcl $(ROOT)/flow/timing_report.tcl,\
+	    openroad -version)
+
+$(KEYS)/route: FORCE | $(RESULTS)/5_1_grt.odb
+	$(call write_key,$@,Final,\
+	    $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide,\
+	    openroad -version; echo $(ROUTE_CORES))
+
+$(KEYS)/final: FORCE | $(RESULTS)/5_route.odb
+	$(call write_key,$@,(end),\
+	    $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/layer_rc.tcl \
+	    $(ROOT)/flow/final_report.tcl $(ROOT)/flow/timing_report.tcl,\
+	    openroad -version; klayout -v)
+
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan gpl place
+.PHONY: synth floorplan gpl place cts grt route final
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 gpl:       $(RESULTS)/3_3_place_gp.odb
 place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(RESULTS)/6_final.gds
 
 # Yosys gives the netlist, which the flow reads with the SDC into a database.
 $(RESULTS)/1_2_yosys.v: $(KEYS)/netlist
@@ -101,7 +131,26 @@ $(RESULTS)/3_3_place_gp.odb: $(KEYS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The tree, then repair with the constraints read again (flow/cts.tcl)
+$(RESULTS)/4_cts.odb: $(KEYS)/cts
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and filler cells
+$(RESULTS)/5_route.odb: $(KEYS)/route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction and reports, then the stream
+$(RESULTS)/6_final.gds: $(KEYS)/final
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish do-gds
 
 # ============================================================================
 # Outline
@@ -139,7 +188,9 @@ SIGNOFF     = signoff run $(ROOT)/signoff/santolina.toml -j $(NUM_CORES)
 SIGNOFF_OUT = $(ROOT)/build/signoff
 
 .PHONY: ci ci-function ci-early
-ci: ci-function gpl
+# The function checks and the flow run side by side, four threads each.
+ci:
+	$(MAKE) -j2 ci-function gpl
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/3_3_place_gp.odb"
 	$(MAKE) ci-early
 
@@ -148,6 +199,39 @@ ci-function:
 
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# signoff's full run on the stream, then the project's own checks on the
+# final netlist and database. Every check runs whatever the ones before it
+# gave, each verdict goes to one list, and the target fails if any failed.
+
+REPORTS  = $(WORK)/reports/asap7/santolina/base
+VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
+
+define run_check
+if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "FAIL  $(1)" >> $(VERDICTS); fi
+endef
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(VERDICTS)
+	$(call run_check,signoff,$(SIGNOFF) --out $(SIGNOFF_OUT)/full)
+	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(RESULTS)/6_final.v \
+	    --chains $(REPORTS)/3_scan_chains.rpt --work $(ROOT)/build/checks/scan_flush)
+	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(RESULTS)/6_final.v)
+	$(call run_check,Vt mix,python3 $(ROOT)/scripts/vt_mix.py $(RESULTS)/6_final.odb)
+	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(RESULTS)/6_final.odb \
+	    CLOCK_TREE_SPEF=$(RESULTS)/6_final.spef \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree.tcl)
+	$(call run_check,idle power,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
+	    --only power --out $(SIGNOFF_OUT)/idle; \
+	    $(ROOT)/scripts/idle_power.sh $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
+	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/6_final.odb")
+	cat $(VERDICTS)
+	! grep -q '^FAIL' $(VERDICTS)
 
 # ============================================================================
 # Cleaning
