@@ -1,0 +1,85 @@
+====================================
+Santolina-QEC Integration Notes
+====================================
+
+1. Macro
+========
+
+``santolina`` is a flat hard macro for one receive path. The chip places
+four copies, one behind each decimator, with the sample input on the west
+edge facing the decimator and the sample output on the east edge facing
+the channelizer. The macro is never rotated, because its pin edges follow
+the data flow, and it may be mirrored only together with its neighbours.
+
+The views of the hand-off are listed below. The flow builds the GDS, the
+netlist and the SDC, and signoff extracts the SPEF. The LEF abstract and the
+Liberty models are not yet built at this revision.
+
+.. table:: Hand-off views
+
+   ===============  ==================================================
+   View             Content
+   ===============  ==================================================
+   GDS              Layout with the six SRAM abstracts as placed
+   LEF              Abstract with pins on the die edges and the M8 and
+                    M9 supply mesh
+   Liberty          Timing models at SS and FF, each written in a
+                    session with one corner loaded
+   Netlist          Final Verilog netlist with scan
+   SPEF             Parasitics of the final layout
+   SDC              flow/santolina.sdc, func and shift
+   ===============  ==================================================
+
+The die is 173.124 x 116.640 um (plan, section 12.4). The supply pins VDD
+and VSS are on M9. Signals use M1 to M7 only, so the chip may route over
+the macro on M8 and above only where its own grid allows.
+
+2. Clocks and Resets
+====================
+
+clk_cfg must be clk_core divided by two in the chip's clock controller,
+with rising edges aligned at the macro pins. The macro times the two as
+synchronous, so the controller must keep their skew at the pins within the
+clock uncertainty of 30 ps. The insertion delay inside the macro is planned
+under 300 ps, and the chip's clock tree should balance the macro's clock
+pins against the registers that drive and take its samples.
+
+rst_core_n and rst_cfg_n are asynchronous, active low and synchronized
+inside. Either may be asserted alone at any time with the outcomes of the
+plan, section 10.3. The internal reset ends 3 to 5 cycles after the pin
+rises, and STATUS.CORE_RESET shows the core side's state to software.
+
+3. Port Budgets
+===============
+
+The budgets below count from the mean clock arrival at the macro's port
+registers.
+
+.. table:: Port budgets
+
+   =============================  ========  ==================================
+   Ports                          Clock     Budget
+   =============================  ========  ==================================
+   sample_in_valid, sample_in_*   clk_core  400 ps of input delay
+   sample_out_valid, sample_out_* clk_core  450 ps of output delay
+   s_axi_* inputs and outputs     clk_cfg   1,000 ps of input and output delay
+   scan_in, scan_out, scan_en     shift     100 MHz shift only
+   =============================  ========  ==================================
+
+4. Test
+=======
+
+Scan uses 16 chains from scan_in[k] to scan_out[k] at 100 MHz with scan_en
+held high. The scan flip-flops have only an inverting output, so each
+chain inverts once per flip-flop (plan, section 10.5). Every clock gate
+passes the clock while scan_en is high.
+
+5. Power
+========
+
+The static drop inside the macro is judged at the workload's power plus
+1.5 mW for each capture buffer and statistics set and 0.8 mW for the matrix
+and coefficient memories, fed at points on the M9 straps that model the
+chip's bumps. The drop of the chip's grid adds to it, so the chip must
+leave the macro its share of the 3% limit. In idle (receive disabled) only
+the clock trunk, the always-on enable logic and the clk_cfg domain toggle.
