@@ -31,6 +31,66 @@ name = "shift"
 sdc  = ["flow/santolina.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The chip's clock tree drives the clock pins with a large buffer.
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx8_ASAP7_75t_L"
+
+# In shift mode the functional ports keep their func budgets.
+[[timing.port]]
+name     = "sample_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "sample_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+# Scan ports reach a tester through the chip's pad ring, 3 ns each way of
+# the 10 ns shift period. In func mode they carry nothing and are timed
+# with no outside delay.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# Loads: the channelizer's input next to the east edge, the interconnect's
+# register slice across the die, and the scan pad ring
+[[timing.port]]
+name    = "sample_out_*"
+load_ff = 3
+
+[[timing.port]]
+name    = "s_axi_*"
+load_ff = 6
+
+[[timing.port]]
+name    = "scan_*"
+load_ff = 4
+
+# Every other input is driven by a modest buffer of the neighbouring block.
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
 # Macros and their plain-overwrite models
 # ----------------------------------------------------------------------------
 
@@ -94,3 +154,29 @@ reason = "every state code of the two transfer state machines is named in its ca
 module = "qec_twiddle_rom"
 text   = ["default: quarter_wave"]
 reason = "the table index is an offset from 0 to 31 or 32 minus it, so it never exceeds 32"
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# The chip's bumps stand in a square array at 43.2 um, twice the M9 strap
+# pitch, with VDD and VSS alternating like a checkerboard, so each bump lands
+# on one VDD and VSS strap pair of the macro. Each bump is a 16 um pad, fed
+# here at three points, 6 um apart, along its own net's strap under the pad.
+[power]
+sources.VDD = [
+    ["M9", 29.76, 9.12], ["M9", 29.76, 15.12], ["M9", 29.76, 21.12],
+    ["M9", 116.16, 9.12], ["M9", 116.16, 15.12], ["M9", 116.16, 21.12],
+    ["M9", 72.96, 52.32], ["M9", 72.96, 58.32], ["M9", 72.96, 64.32],
+    ["M9", 159.36, 52.32], ["M9", 159.36, 58.32], ["M9", 159.36, 64.32],
+    ["M9", 29.76, 95.52], ["M9", 29.76, 101.52], ["M9", 29.76, 107.52],
+    ["M9", 116.16, 95.52], ["M9", 116.16, 101.52], ["M9", 116.16, 107.52],
+]
+sources.VSS = [
+    ["M9", 70.96, 9.12], ["M9", 70.96, 15.12], ["M9", 70.96, 21.12],
+    ["M9", 157.36, 9.12], ["M9", 157.36, 15.12], ["M9", 157.36, 21.12],
+    ["M9", 27.76, 52.32], ["M9", 27.76, 58.32], ["M9", 27.76, 64.32],
+    ["M9", 114.16, 52.32], ["M9", 114.16, 58.32], ["M9", 114.16, 64.32],
+    ["M9", 70.96, 95.52], ["M9", 70.96, 101.52], ["M9", 70.96, 107.52],
+    ["M9", 157.36, 95.52], ["M9", 157.36, 101.52], ["M9", 157.36, 107.52],
+]
