@@ -125,3 +125,64 @@ export PRE_RESIZE_TCL       = $(ROOT)/flow/scan_enable.tcl
 
 # Worst setup paths after detailed placement
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The flow drops SDC_FILE before the hooks run, so the hooks name the
+# constraints under a variable of their own.
+export SANTOLINA_SDC = $(ROOT)/flow/santolina.sdc
+
+# One strong LVT buffer for every level. Smaller buffers made a deeper tree
+# with about 400 ps of insertion.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Unit and SRAM gates onto the trunk, clock wires estimated on M5
+export PRE_CTS_TCL = $(ROOT)/flow/cts_setup.tcl
+
+# The port budgets count from the registers' mean clock arrival, so repair
+# waits until the hook has read the constraints again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ROOT)/flow/cts.tcl
+
+# Hold is repaired to 15 ps over the 8 ps uncertainty, for the change from
+# estimated to extracted wires and for flat timing at the chip level. Setup
+# is repaired to zero slack.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Layers are set with the floorplan: signals M2 to M7, clocks M4 to M7.
+# Repair after global routing stays on, with the same margins.
+
+# Worst paths at both corners after repair
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Filler cells only. Decap cells carry M1 shapes that can break spacing to
+# wires routed before them. The platform appends its own list for each
+# flavour after this file, hence the override.
+override export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The fakeram and fakeregfile masters ship no layout and stay black boxes
+# in the stream.
+export GDS_ALLOW_EMPTY = fake.*
+
+# M8 and M9 need a resistance for the final drop analysis, and the final
+# stage reads the platform's table again.
+export PRE_FINAL_REPORT_TCL = $(ROOT)/flow/layer_rc.tcl
+
+# The stock report reads the parasitics into one corner only. The hook
+# reads them into each corner and reports timing again.
+export POST_FINAL_REPORT_TCL = $(ROOT)/flow/final_report.tcl

@@ -68,16 +68,49 @@ set stats_x   [on_site [expr {$coef_x + [macro_width $coef] + $spacing}] $origin
 set buffer0_x [on_site [expr {$stats_x + [macro_width $stats0] + $engine_gap}] $origin $site]
 set buffer1_x [on_site [expr {[$core xMax] - [macro_width $buffer1]}] $origin $site]
 
+# A macro whose M4 pins would fall between M4 tracks when flush is lowered
+# by the least amount that puts them on the tracks. fakeregfile_64x64 is
+# 28.0 um tall, which is no multiple of the 48 nm track pitch, and flush its
+# pins sat 32 nm off the tracks, which the detailed router could not reach.
+set m4_layer [[ord::get_db_tech] findLayer M4]
+set m4_tracks [$block findTrackGrid $m4_layer]
+proc track_bottom {inst y_top} {
+    global m4_layer m4_tracks
+    set master [$inst getMaster]
+    set pin_offset ""
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq $m4_layer} {
+                    set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+                    break
+                }
+            }
+            if {$pin_offset ne ""} break
+        }
+        if {$pin_offset ne ""} break
+    }
+    set y [expr {$y_top - [$master getHeight]}]
+    if {$pin_offset eq ""} {
+        return $y
+    }
+    set tracks [$m4_tracks getGridY]
+    set pin_y [expr {$y + $pin_offset}]
+    set index [lsearch -bisect -integer $tracks $pin_y]
+    return [expr {$y - ($pin_y - [lindex $tracks $index])}]
+}
+
 # Pins face the logic that uses them: the fakeram pins lie on the west edge
 # of the master, so MY turns them east.
 set top [$core yMax]
+set stats0_y [track_bottom $stats0 $top]
 set placements [list \
-    $matrix  $matrix_x  [expr {$top - [macro_height $matrix]}]  MY \
-    $coef    $coef_x    [expr {$top - [macro_height $coef]}]    R0 \
-    $stats0  $stats_x   [expr {$top - [macro_height $stats0]}]  MY \
-    $stats1  $stats_x   [expr {$top - [macro_height $stats0] - [macro_height $stats1]}] MY \
-    $buffer0 $buffer0_x [expr {$top - [macro_height $buffer0]}] MY \
-    $buffer1 $buffer1_x [expr {$top - [macro_height $buffer1]}] R0]
+    $matrix  $matrix_x  [track_bottom $matrix $top]  MY \
+    $coef    $coef_x    [track_bottom $coef $top]    R0 \
+    $stats0  $stats_x   $stats0_y                    MY \
+    $stats1  $stats_x   [track_bottom $stats1 $stats0_y] MY \
+    $buffer0 $buffer0_x [track_bottom $buffer0 $top] MY \
+    $buffer1 $buffer1_x [track_bottom $buffer1 $top] R0]
 
 # Keep-outs
 # The rows are cut 1.08 um around each macro (MACRO_ROWS_HALO_X and _Y),

@@ -111,12 +111,11 @@ set_output_delay {*}$cfg_outside -min 0    [get_ports s_axi_* -filter "direction
 
 # Scan ports. In shift mode the tester reaches them through the chip's test
 # mux and pad ring, which take 3 ns of the 10 ns cycle on each side. In func
-# mode they carry no data and are timed against clk_core with no outside
-# delay, so that every endpoint stays constrained.
+# mode they carry no data, and a budget of 300 ps keeps their paths timed.
 if {$sdc_mode eq "shift"} {
     set scan_budget 3000
 } else {
-    set scan_budget 0
+    set scan_budget 300
 }
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0            [get_ports scan_in*]

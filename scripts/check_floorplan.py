@@ -202,12 +202,15 @@ def check_macros(report, block, halo_um):
                      f"{label}: on the site grid, or against the east edge")
 
     # North row: flush with the core's top, or stacked right under a macro
-    # that is
+    # that is. A macro may stand less than one M4 track pitch below the
+    # edge, where that puts its M4 pins on the tracks; no row fits there.
+    m4_pitch = round(0.048 * dbu)
     for label, inst, side in macros:
         box = boxes[label]
-        flush = box.yMax() == core.yMax()
+        flush = 0 <= core.yMax() - box.yMax() < m4_pitch
         stacked = any(other != label and boxes[other].yMin() == box.yMax()
-                      and boxes[other].yMax() == core.yMax() and boxes[other].xMin() == box.xMin()
+                      and 0 <= core.yMax() - boxes[other].yMax() < m4_pitch
+                      and boxes[other].xMin() == box.xMin()
                       for other in boxes)
         report.check(flush or stacked, f"{label}: top {box.yMax() / dbu:.3f} um, "
                      f"{'flush with the north edge' if flush else 'stacked under a flush macro' if stacked else 'off the north edge'}")

@@ -57,8 +57,8 @@ input_ns  = [0.0, 1.000]
 output_ns = [0.0, 1.000]
 
 # Scan ports reach a tester through the chip's pad ring, 3 ns each way of
-# the 10 ns shift period. In func mode they carry nothing and are timed
-# with no outside delay.
+# the 10 ns shift period. In func mode they carry nothing, and a budget of
+# 300 ps keeps their paths timed.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
@@ -68,8 +68,8 @@ output_ns = [0.0, 3.000]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 # Loads: the channelizer's input next to the east edge, the interconnect's
 # register slice across the die, and the scan pad ring
