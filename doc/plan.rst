@@ -662,7 +662,11 @@ south edge next to the AXI pins.
 Macros are never turned by 90 degrees. They are placed flush with the north
 core edge and at least 14 um from one another, so that no short row loses
 its taps, and carry a halo for pin access and hold buffers. Their pins lie
-on one side edge on M4.
+on one side edge on M4. A macro whose height is no multiple of the 48 nm M4
+track pitch is lowered by less than one pitch, so that its pins lie on the
+M4 tracks. This applies to the coefficient memory (28.0 um tall), whose
+pins sat 32 nm off the tracks when flush and could not be reached by the
+detailed router (runs, record 04).
 
 12.3 Pins
 ---------
@@ -715,6 +719,15 @@ SRAMs' M4 supply pins are crossed by macro grid straps. Static drop is
 judged at the workload's power plus 1.5 mW for each capture buffer and
 statistics set and 0.8 mW for the matrix and the coefficient memory, with
 a limit of 3% per rail.
+
+The drop is fed at points that model the chip's supply bumps rather than
+over every top strap, which would hide the drop of the M9 mesh itself. The
+bumps stand in a square array at 43.2 um, twice the M9 strap pitch, with
+VDD and VSS alternating, so that each bump lands on one VDD and VSS strap
+pair of the macro. Each bump is a 16 um pad, fed at three points 6 um apart
+on its own net's M9 strap under the pad, which gives six bumps and 18
+points for each rail over the macro. The chip's own grid adds its drop to
+the macro's, so the 3% limit is shared between the two levels.
 
 14. Clock Tree
 ==============

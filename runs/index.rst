@@ -16,4 +16,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
                                                   worst)                before tree           overflow 0.91
    03   Bench, coverage,    faed267 RTL           n/a         n/a       n/a            n/a    9 runs pass, 100% lines
         mutants                                                                               and branches
+   04   First route         281c478 global route  +2.7        0         +15.0 ps at    1,250  10,603 um2, 56%,
+                                    (detailed                           FF             router overflow 0;
+                                    route                                              markers, detailed route
+                                    stalled)                                                  not converging
    ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================

@@ -17,28 +17,32 @@ data-flow order, with the FIR band below them.*
 ## Status
 
 **Not signed off.** The RTL, testbench, constraints and the flow through
-placement are complete; the clock tree, routing, GDS and the full sign-off
-run are open. Figures below come from commit 6c9762b unless the run says
-otherwise.
+global routing are complete and meet timing there; detailed routing, the
+GDS and the full sign-off run are open. Figures below come from the runs
+named in the table, on commits 41a9508 (function), 6c9762b (placement) and
+281c478 (clock tree and global route).
 
 The targets of the specification are listed below against the measured
 figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 samples a clock | 2.0 | bench workload, commit 41a9508 |
-| Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | bench workload |
-| Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | bench workload |
-| RTL against the reference model | bit for bit | all four case runs match | bench, commit 41a9508 |
-| Coverage, lines and branches | 90% | 100%, 100% (4 points excluded with reasons) | signoff coverage, commit 41a9508 |
-| Mutants | 26 of 30, 14 of 20 | passed, 6 survivors (run 03) | signoff mutants, commit faed267 |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +228.7 ps at placement, ideal clocks | run 02 |
-| clk_cfg, scan shift, hold at FF | 500 MHz, 100 MHz, 8 ps | not yet measured on a clock tree | open |
-| Port budgets | 400, 450, 1,000 ps | constrained; judged at sign-off | open |
+| Throughput | 2 samples a clock | 2.0 | bench workload, run 03 |
+| Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | bench workload, run 03 |
+| Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | bench workload, run 03 |
+| RTL against the reference model | bit for bit | all four case runs match | bench, run 03 |
+| Netlists against the model | bit for bit | not yet run (gatesim needs the final netlist) | open |
+| Coverage, lines and branches | 90% | 100%, 100% (4 points excluded with reasons) | run 03 |
+| Mutants | 26 of 30, 14 of 20 | passed, 5 survivors, none visible at a port | run 03 |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +2.7 ps at global route with the tree | run 04 |
+| Hold at FF | 8 ps uncertainty | +15.0 ps at global route | run 04 |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | met at global route in func; shift not yet timed | run 04 |
+| Port budgets | 400, 450, 1,000 ps | constrained; signoff's early check passes | CI |
+| Clock insertion delay | under 300 ps | 369.6 ps (clk_core, placement estimates) | run 04, missed |
 | Outline | 1.5:1, 53% | 168.804 x 112.320 um core, 53.16% | run 02 |
 | Pin edges, layers, macro row | plan, section 12 | floorplan check passes | run 02 |
 | Static IR drop | 3% per rail | not yet measured | open |
-| Vt mix | SLVT at most 35% | 8.6% after placement | run 02 |
+| Vt mix | SLVT at most 35% | 9.6% at global route | run 04 |
 | Idle power | 15% of full load | not yet measured | open |
 
 ## Closed and open
@@ -46,13 +50,25 @@ figures.
 Closed: the specification and review table, the reference model and its
 cases, the RTL of every unit at full size with TAPS = 4, the testbench
 (nine runs, every review finding covered), coverage and mutants, the
-constraints by mode, the floorplan, power grid and placement with the scan
-chains stitched, and the project's own checks (reset simulation, Vt mix,
-scan flush, floorplan check; clock tree and idle power are written but need
-the routed database).
+constraints by mode, the floorplan, power grid and placement with 16 scan
+chains stitched, the clock tree and global routing with setup and hold met,
+and the project's own checks (reset simulation, Vt mix, scan flush,
+floorplan check; clock tree and idle power are written, and the clock tree
+check has run on the tree).
 
-Open: clock tree, routing, GDS and the full `signoff` run, and with them
-every target that is judged on the routed design.
+Open:
+
+- Detailed routing. The first run stalled on the pins of the coefficient
+  memory, which sat off the M4 tracks; the floorplan is fixed (run 04) and
+  the flow has not yet been rerun to the end on it.
+- Clock insertion delay, 369.6 ps against 300 ps (run 04).
+- The GDS, and every check judged on the routed design: extracted timing
+  in both modes at every corner, gate-level simulation, equivalence,
+  crossings, power, static drop, DRC, LVS, idle power and the scan flush
+  of the final netlist.
+- Hand-off views: LEF abstract and Liberty models.
+
+Flat timing across levels does not apply, because the macro is flat.
 
 ## Using the repository
 
