@@ -72,10 +72,9 @@ set buffer1_x [on_site [expr {[$core xMax] - [macro_width $buffer1]}] $origin $s
 # by the least amount that puts them on the tracks. fakeregfile_64x64 is
 # 28.0 um tall, which is no multiple of the 48 nm track pitch, and flush its
 # pins sat 32 nm off the tracks, which the detailed router could not reach.
-set m4_layer [[ord::get_db_tech] findLayer M4]
-set m4_tracks [$block findTrackGrid $m4_layer]
 proc track_bottom {inst y_top} {
-    global m4_layer m4_tracks
+    set m4_layer [[ord::get_db_tech] findLayer M4]
+    set m4_tracks [[ord::get_db_block] findTrackGrid $m4_layer]
     set master [$inst getMaster]
     set pin_offset ""
     foreach mterm [$master getMTerms] {
