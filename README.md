@@ -78,7 +78,8 @@ The test command, which CI runs, is
 
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
-check, and `signoff --early` on the globally placed database. Other
+check, and `signoff --early` on the globally placed database. On a clean
+clone of commit 0bb675e it passed in about 20 minutes. Other
 targets are `make synth`, `make floorplan`, `make place` and
 `make check-floorplan`.
 
