@@ -184,7 +184,7 @@ check-floorplan:
 # the floorplan and scan targets on the globally placed database; and
 # signoff's early check of constraints and taps on it.
 
-SIGNOFF     = signoff run $(ROOT)/signoff/santolina.toml -j $(NUM_CORES)
+SIGNOFF     = signoff run $(ROOT)/signoff/santolina.toml -j $(NUM_CORES) -D flow=$(patsubst $(ROOT)/%,%,$(WORK))
 SIGNOFF_OUT = $(ROOT)/build/signoff
 
 .PHONY: ci ci-function ci-early
@@ -227,6 +227,7 @@ signoff: $(RESULTS)/6_final.gds
 	    CLOCK_TREE_SPEF=$(RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree.tcl)
 	$(call run_check,idle power,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
+	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) \
 	    --only power --out $(SIGNOFF_OUT)/idle; \
 	    $(ROOT)/scripts/idle_power.sh $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
 	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/6_final.odb")

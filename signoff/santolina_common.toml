@@ -13,10 +13,14 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # Implementation files
 # ----------------------------------------------------------------------------
 
+# The flow's build folder, which -D flow=... moves for a run of its own
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/santolina/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/santolina/base/6_final.odb"
-gds   = "build/flow/results/asap7/santolina/base/6_final.gds"
+synth = "$flow/results/asap7/santolina/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/santolina/base/6_final.odb"
+gds   = "$flow/results/asap7/santolina/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
