@@ -20,4 +20,6 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
                                     (detailed                           FF             router overflow 0;
                                     route                                              markers, detailed route
                                     stalled)                                                  not converging
+   05   First routed        0bb675e final, GDS    +63.0       0         +2.9 ps at FF  1      10,607 um2, 56%,
+        design                                                                                overflow 0
    ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================

@@ -124,12 +124,6 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "reset pins from the chip's reset controller, each synchronized by two flip-flops on its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "in shift mode the reset pins are held inactive and the synchronizer flip-flops shift scan data through their scan inputs"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -139,6 +133,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, chains and port buffers are added after synthesis, at the floorplan and after global placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of every response is 0"
 
 [[allow]]
 what   = "latch"

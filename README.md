@@ -9,18 +9,20 @@ tap update is applied to the FIR in the background. It is one flat ASAP7
 hard macro, `santolina`, at 1.0 GHz with about 50,000 cells and six SRAM
 macros, configured over AXI4-Lite on a synchronous 500 MHz clock.
 
-![Placed layout](runs/santolina_placed.png)
+![Routed layout](runs/santolina_routed.png)
 
-*Placed design of run 02: the six macros stand in the north row in
-data-flow order, with the FIR band below them.*
+*Routed design of run 05: the six macros stand in the north row in
+data-flow order, with the FIR band below them and the M9 supply straps
+over the macros.*
 
 ## Status
 
-**Not signed off.** The RTL, testbench, constraints and the flow through
-global routing are complete and meet timing there; detailed routing, the
-GDS and the full sign-off run are open. Figures below come from the runs
-named in the table, on commits 41a9508 (function), 6c9762b (placement) and
-281c478 (clock tree and global route).
+**Not signed off.** The full design is routed to GDS (run 05) with setup
+and hold met in the flow's extracted timing and one router marker left,
+and the project's own checks pass on it except the clock insertion delay.
+The full `signoff` run on this GDS had not finished when these figures were
+taken. Figures come from the runs named in the table: function checks on
+commit 41a9508, the routed design on commit 0bb675e.
 
 The targets of the specification are listed below against the measured
 figures.
@@ -31,18 +33,19 @@ figures.
 | Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | bench workload, run 03 |
 | Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | bench workload, run 03 |
 | RTL against the reference model | bit for bit | all four case runs match | bench, run 03 |
-| Netlists against the model | bit for bit | not yet run (gatesim needs the final netlist) | open |
+| Netlists against the model | bit for bit | equivalence of final and synthesized netlists passes; gatesim not finished | run 05 |
 | Coverage, lines and branches | 90% | 100%, 100% (4 points excluded with reasons) | run 03 |
 | Mutants | 26 of 30, 14 of 20 | passed, 5 survivors, none visible at a port | run 03 |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +2.7 ps at global route with the tree | run 04 |
-| Hold at FF | 8 ps uncertainty | +15.0 ps at global route | run 04 |
-| clk_cfg, scan shift | 500 MHz, 100 MHz | met at global route in func; shift not yet timed | run 04 |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +63.0 ps, flow's extracted timing | run 05 |
+| Hold at FF | 8 ps uncertainty | +2.9 ps, flow's extracted timing | run 05 |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | clk_cfg met in the flow; shift mode not yet timed | run 05 |
 | Port budgets | 400, 450, 1,000 ps | constrained; signoff's early check passes | CI |
-| Clock insertion delay | under 300 ps | 369.6 ps (clk_core, placement estimates) | run 04, missed |
+| Clock insertion delay | under 300 ps | 331.7 ps, skew 106.3 ps (clk_core) | run 05, missed |
 | Outline | 1.5:1, 53% | 168.804 x 112.320 um core, 53.16% | run 02 |
-| Pin edges, layers, macro row | plan, section 12 | floorplan check passes | run 02 |
+| Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | run 05 |
+| Routing | no violation | 1 router marker (M4 spacing at the stacked statistics sets) | run 05 |
 | Static IR drop | 3% per rail | not yet measured | open |
-| Vt mix | SLVT at most 35% | 9.6% at global route | run 04 |
+| Vt mix | SLVT at most 35% | 9.6% | run 05 |
 | Idle power | 15% of full load | not yet measured | open |
 
 ## Closed and open
@@ -50,22 +53,19 @@ figures.
 Closed: the specification and review table, the reference model and its
 cases, the RTL of every unit at full size with TAPS = 4, the testbench
 (nine runs, every review finding covered), coverage and mutants, the
-constraints by mode, the floorplan, power grid and placement with 16 scan
-chains stitched, the clock tree and global routing with setup and hold met,
-and the project's own checks (reset simulation, Vt mix, scan flush,
-floorplan check; clock tree and idle power are written, and the clock tree
-check has run on the tree).
+constraints by mode, the floorplan, power grid, placement with 16 scan
+chains stitched, clock tree, routing and GDS, and the project's own checks
+on the routed design (scan flush, four-state reset simulation, Vt mix,
+floorplan and scan targets).
 
 Open:
 
-- Detailed routing. The first run stalled on the pins of the coefficient
-  memory, which sat off the M4 tracks; the floorplan is fixed (run 04) and
-  the flow has not yet been rerun to the end on it.
-- Clock insertion delay, 369.6 ps against 300 ps (run 04).
-- The GDS, and every check judged on the routed design: extracted timing
-  in both modes at every corner, gate-level simulation, equivalence,
-  crossings, power, static drop, DRC, LVS, idle power and the scan flush
-  of the final netlist.
+- The full `signoff` run on the routed GDS, and with it extracted timing
+  in both modes at every corner, gate-level simulation, crossings,
+  structure, power, static drop, DRC and LVS, and the idle power check.
+- One router marker: the lowest read-data pin of the upper statistics set
+  lies on the abutment with the lower set (run 05).
+- Clock insertion delay, 331.7 ps against 300 ps (runs 04 and 05).
 - Hand-off views: LEF abstract and Liberty models.
 
 Flat timing across levels does not apply, because the macro is flat.
