@@ -1,0 +1,55 @@
+==================================
+Run 06: First Sign-off of the GDS
+==================================
+
+``signoff`` ran on the routed design of run 05 (commit 0bb675e's flow,
+configuration of commit f1fe3b9), split into groups that ran side by side
+with their own output folders, to finish in the time left. Each group is
+named below with its result.
+
+.. table:: Sign-off by check
+
+   ===========  ======  ====================================================
+   Check        Result  Figures and notes
+   ===========  ======  ====================================================
+   slack        PASS    36 of 36 items, func and shift at SS, TT and FF;
+                        setup +63.0 ps, hold +2.9 ps
+   clocks       PASS    16 of 16, built tree, clock slew and port skew
+   sdc          PASS    21 of 21, budgets, derates, drivers and loads
+   constrained  PASS    19 of 19
+   exceptions   PASS    3 of 3
+   electrical   PASS    13 of 13
+   parasitics   PASS    3 of 3
+   corners      PASS    11 of 11
+   gatesim      PASS    18 of 18, synthesized and final netlists from random
+                        and all-ones starts
+   coverage     PASS    5 of 5
+   equiv        PASS    6 of 6, final against synthesized netlist
+   rtl          PASS    6 of 6, final netlist against the RTL
+   size         PASS    48,252 synthesized cells
+   structure    PASS    7 of 7, after the two constant response bits were
+                        listed (first try failed on them)
+   crossings    PASS    3 of 3, after the shift-mode reset entry that
+                        matched nothing was dropped (first try failed)
+   lvs          PASS    7 of 7
+   placement    PASS    4 of 4
+   grid         PASS    7 of 7
+   macros       PASS    19 of 19
+   power        PASS    4 of 4, workload on the final netlist
+   routing      FAIL    1 marker, M4 spacing where the stacked statistics
+                        sets abut (run 05)
+   antenna      n/a     not finished when this record was written
+   ir           n/a     not finished when this record was written
+   drc          n/a     not finished when this record was written
+   ===========  ======  ====================================================
+
+The idle power run (``signoff/santolina_idle.toml``, window from
+``idle_start_ns`` to ``idle_end_ns``) passed its power check with 9.47 mW
+in all, of which 8.37 mW are macro power, so the standard cells take
+1.10 mW in idle. The full-load figure of the main run and the comparison
+by ``scripts/idle_power.sh`` had not finished when this record was written,
+so the idle target is not yet judged.
+
+The lock, design, bench and mutants checks were not repeated on this GDS;
+they passed on the same RTL in run 03 and in CI. No run was recorded to
+``runs/signoff.csv``.
