@@ -17,12 +17,15 @@ over the macros.*
 
 ## Status
 
-**Not signed off.** The full design is routed to GDS (run 05) with setup
-and hold met in the flow's extracted timing and one router marker left,
-and the project's own checks pass on it except the clock insertion delay.
-The full `signoff` run on this GDS had not finished when these figures were
-taken. Figures come from the runs named in the table: function checks on
-commit 41a9508, the routed design on commit 0bb675e.
+**Not signed off.** The full design is routed to GDS (run 05). signoff
+(run 06) passes every timing check in both modes at SS, TT and FF, gate
+simulation of both netlists, equivalence, LVS, crossings and power, and
+fails routing on one marker; its antenna, static drop and DRC checks had
+not finished. The project's own checks pass on the routed design except
+the clock insertion delay. Figures come from the runs named in the table:
+function checks on commit 41a9508, the routed design on commit 0bb675e,
+and sign-off with the configuration of commit f1fe3b9. Open items stand in
+signoff/pending.
 
 The targets of the specification are listed below against the measured
 figures.
@@ -33,20 +36,22 @@ figures.
 | Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | bench workload, run 03 |
 | Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | bench workload, run 03 |
 | RTL against the reference model | bit for bit | all four case runs match | bench, run 03 |
-| Netlists against the model | bit for bit | equivalence of final and synthesized netlists passes; gatesim not finished | run 05 |
+| Netlists against the model | bit for bit | gatesim passes on both netlists; equiv and rtl pass | run 06 |
 | Coverage, lines and branches | 90% | 100%, 100% (4 points excluded with reasons) | run 03 |
 | Mutants | 26 of 30, 14 of 20 | passed, 5 survivors, none visible at a port | run 03 |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +63.0 ps, flow's extracted timing | run 05 |
-| Hold at FF | 8 ps uncertainty | +2.9 ps, flow's extracted timing | run 05 |
-| clk_cfg, scan shift | 500 MHz, 100 MHz | clk_cfg met in the flow; shift mode not yet timed | run 05 |
-| Port budgets | 400, 450, 1,000 ps | constrained; signoff's early check passes | CI |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +63.0 ps | signoff slack, run 06 |
+| Hold at FF | 8 ps uncertainty | +2.9 ps | signoff slack, run 06 |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner | signoff slack, run 06 |
+| Port budgets | 400, 450, 1,000 ps | met, port skew within bounds | signoff sdc and clocks, run 06 |
 | Clock insertion delay | under 300 ps | 331.7 ps, skew 106.3 ps (clk_core) | run 05, missed |
 | Outline | 1.5:1, 53% | 168.804 x 112.320 um core, 53.16% | run 02 |
 | Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | run 05 |
-| Routing | no violation | 1 router marker (M4 spacing at the stacked statistics sets) | run 05 |
+| Routing | no violation | 1 marker (M4 spacing at the stacked statistics sets), pending | run 06 |
+| LVS | clean | passes | run 06 |
+| DRC, antennas | clean | not finished | open |
 | Static IR drop | 3% per rail | not yet measured | open |
 | Vt mix | SLVT at most 35% | 9.6% | run 05 |
-| Idle power | 15% of full load | not yet measured | open |
+| Idle power | 15% of full load | idle standard cells 1.10 mW; full load not finished | run 06, open |
 
 ## Closed and open
 
@@ -60,9 +65,8 @@ floorplan and scan targets).
 
 Open:
 
-- The full `signoff` run on the routed GDS, and with it extracted timing
-  in both modes at every corner, gate-level simulation, crossings,
-  structure, power, static drop, DRC and LVS, and the idle power check.
+- signoff's antenna, static drop and DRC checks, and the idle power
+  comparison, on the routed GDS (not finished in run 06).
 - One router marker: the lowest read-data pin of the upper statistics set
   lies on the abutment with the lower set (run 05).
 - Clock insertion delay, 331.7 ps against 300 ps (runs 04 and 05).
