@@ -38,17 +38,24 @@ named below with its result.
    power        PASS    4 of 4, workload on the final netlist
    routing      FAIL    1 marker, M4 spacing where the stacked statistics
                         sets abut (run 05)
+   ir           PASS    2 of 2, worst drop 2.18% on VDD and 2.36% on VSS
+                        at the workload's 28.36 mW with the stated SRAM
+                        powers, fed at 18 bump points a rail
    antenna      n/a     not finished when this record was written
-   ir           n/a     not finished when this record was written
    drc          n/a     not finished when this record was written
    ===========  ======  ====================================================
 
 The idle power run (``signoff/santolina_idle.toml``, window from
-``idle_start_ns`` to ``idle_end_ns``) passed its power check with 9.47 mW
-in all, of which 8.37 mW are macro power, so the standard cells take
-1.10 mW in idle. The full-load figure of the main run and the comparison
-by ``scripts/idle_power.sh`` had not finished when this record was written,
-so the idle target is not yet judged.
+``idle_start_ns`` to ``idle_end_ns``) passed its power check, and
+``scripts/idle_power.sh`` compared it with the main run's full-load window.
+Its first call failed with 'lacks power_mw', because signoff gives each
+figure as an entry with its value, where the script had been tried only on
+bare numbers. After the fix it gave::
+
+   Window      Total mW  Macros mW  Cells mW
+   full load     28.359     12.922    15.437
+   idle           9.471      8.373     1.098
+   idle_power: PASS idle standard-cell power 1.098 mW is 7.1% of full load
 
 The lock, design, bench and mutants checks were not repeated on this GDS;
 they passed on the same RTL in run 03 and in CI. No run was recorded to

@@ -66,9 +66,15 @@ def cell_power(path, window):
         texts = "; ".join(item.get("text", "") for item in power.get("items", []) if item.get("status") != "pass")
         fail(f"cannot run, {window} power check {power.get('status')}: {texts}")
     figures = {**report.get("figures", {}), **power.get("figures", {})}
+
+    # A figure is an entry with its value, or a bare number
+    def value(name):
+        entry = figures[name]
+        return float(entry["value"] if isinstance(entry, dict) else entry)
+
     try:
-        total = float(figures["power_mw"])
-        macros = float(figures["macro_power_mw"])
+        total = value("power_mw")
+        macros = value("macro_power_mw")
     except (KeyError, TypeError, ValueError):
         fail(f"cannot run, {window} report {path} lacks power_mw or macro_power_mw")
     return total, macros, total - macros

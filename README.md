@@ -20,8 +20,8 @@ over the macros.*
 **Not signed off.** The full design is routed to GDS (run 05). signoff
 (run 06) passes every timing check in both modes at SS, TT and FF, gate
 simulation of both netlists, equivalence, LVS, crossings and power, and
-fails routing on one marker; its antenna, static drop and DRC checks had
-not finished. The project's own checks pass on the routed design except
+static drop (2.36% worst rail) and idle power (7.1%), and fails routing
+on one marker; its antenna and DRC checks had not finished. The project's own checks pass on the routed design except
 the clock insertion delay. Figures come from the runs named in the table:
 function checks on commit 41a9508, the routed design on commit 0bb675e,
 and sign-off with the configuration of commit f1fe3b9. Open items stand in
@@ -49,9 +49,9 @@ figures.
 | Routing | no violation | 1 marker (M4 spacing at the stacked statistics sets), pending | run 06 |
 | LVS | clean | passes | run 06 |
 | DRC, antennas | clean | not finished | open |
-| Static IR drop | 3% per rail | not yet measured | open |
+| Static IR drop | 3% per rail | 2.18% VDD, 2.36% VSS, at 18 bump points a rail | signoff ir, run 06 |
 | Vt mix | SLVT at most 35% | 9.6% | run 05 |
-| Idle power | 15% of full load | idle standard cells 1.10 mW; full load not finished | run 06, open |
+| Idle power | 15% of full load | 7.1% (1.098 mW idle against 15.437 mW) | scripts/idle_power.sh, run 06 |
 
 ## Closed and open
 
@@ -65,8 +65,8 @@ floorplan and scan targets).
 
 Open:
 
-- signoff's antenna, static drop and DRC checks, and the idle power
-  comparison, on the routed GDS (not finished in run 06).
+- signoff's antenna and DRC checks on the routed GDS (not finished in
+  run 06).
 - One router marker: the lowest read-data pin of the upper statistics set
   lies on the abutment with the lower set (run 05).
 - Clock insertion delay, 331.7 ps against 300 ps (runs 04 and 05).
