@@ -41,7 +41,7 @@ named below with its result.
    ir           PASS    2 of 2, worst drop 2.18% on VDD and 2.36% on VSS
                         at the workload's 28.36 mW with the stated SRAM
                         powers, fed at 18 bump points a rail
-   antenna      n/a     not finished when this record was written
+   antenna      N/A     ASAP7 has no antenna rules (signoff, layout)
    drc          n/a     not finished when this record was written
    ===========  ======  ====================================================
 

@@ -48,7 +48,8 @@ figures.
 | Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | run 05 |
 | Routing | no violation | 1 marker (M4 spacing at the stacked statistics sets), pending | run 06 |
 | LVS | clean | passes | run 06 |
-| DRC, antennas | clean | not finished | open |
+| DRC | clean | not finished | open |
+| Antennas | clean | N/A, ASAP7 has no antenna rules | run 06 |
 | Static IR drop | 3% per rail | 2.18% VDD, 2.36% VSS, at 18 bump points a rail | signoff ir, run 06 |
 | Vt mix | SLVT at most 35% | 9.6% | run 05 |
 | Idle power | 15% of full load | 7.1% (1.098 mW idle against 15.437 mW) | scripts/idle_power.sh, run 06 |
@@ -65,8 +66,7 @@ floorplan and scan targets).
 
 Open:
 
-- signoff's antenna and DRC checks on the routed GDS (not finished in
-  run 06).
+- signoff's DRC check on the routed GDS (not finished in run 06).
 - One router marker: the lowest read-data pin of the upper statistics set
   lies on the abutment with the lower set (run 05).
 - Clock insertion delay, 331.7 ps against 300 ps (runs 04 and 05).
