@@ -19,10 +19,11 @@ over the macros.*
 
 **Not signed off.** The full design is routed to GDS (run 05). signoff
 (run 06) passes every timing check in both modes at SS, TT and FF, gate
-simulation of both netlists, equivalence, LVS, crossings and power, and
-static drop (2.36% worst rail) and idle power (7.1%), and fails routing
-on one marker; its antenna and DRC checks had not finished. The project's own checks pass on the routed design except
-the clock insertion delay. Figures come from the runs named in the table:
+simulation of both netlists, equivalence, LVS, crossings, power and static
+drop (2.36% on the worst rail), and fails routing on one marker. Its DRC
+check had not finished, and antennas have no rule on ASAP7. The project's
+own checks pass on the routed design, idle power at 7.1% of full load
+among them, except the clock insertion delay. Figures come from the runs named in the table:
 function checks on commit 41a9508, the routed design on commit 0bb675e,
 and sign-off with the configuration of commit f1fe3b9. Open items stand in
 signoff/pending.
