@@ -42,7 +42,10 @@ named below with its result.
                         at the workload's 28.36 mW with the stated SRAM
                         powers, fed at 18 bump points a rail
    antenna      N/A     ASAP7 has no antenna rules (signoff, layout)
-   drc          n/a     not finished when this record was written
+   drc          FAIL    81 markers of M6.W.2 (640 nm maximum vertical M6
+                        width) and 20 of V7.M7.EN.1 (V7 enclosure by M7),
+                        at the power grid's via stacks; stock blocks have
+                        none
    ===========  ======  ====================================================
 
 The idle power run (``signoff/santolina_idle.toml``, window from
@@ -60,3 +63,15 @@ bare numbers. After the fix it gave::
 The lock, design, bench and mutants checks were not repeated on this GDS;
 they passed on the same RTL in run 03 and in CI. No run was recorded to
 ``runs/signoff.csv``.
+
+The DRC markers lie at the via stacks that join the M8 mesh to the rails,
+for example at (45.85, 38.56) and (142.86, 58.94) um. These lines come from
+the run's log::
+
+   fail rule/M6.W.2: 81 of 'Max. vertical width of M6 : 640nm'
+   fail rule/V7.M7.EN.1: 20 of 'Min. enclosure of V7 by M7 on at least
+        two opposite sides : 11nm'
+
+The stacks land on M6 in shapes wider than the rule allows, so the grid's
+via arrays between M6 and M8 need a narrower landing or a cut pitch of
+their own in the next run.

@@ -22,6 +22,6 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
                                     stalled)                                                  not converging
    05   First routed        0bb675e final, GDS    +63.0       0         +2.9 ps at FF  1      10,607 um2, 56%,
         design                                                                                overflow 0
-   06   First sign-off      f1fe3b9 sign-off      +63.0       0         +2.9 ps at FF  1      timing, gatesim, equiv,
-                                                                                              lvs pass; drc, ir open
+   06   First sign-off      f1fe3b9 sign-off      +63.0       0         +2.9 ps at FF  1+101  timing, gatesim, equiv,
+                                                                                              lvs, ir pass; 101 DRC
    ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================

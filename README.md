@@ -20,8 +20,9 @@ over the macros.*
 **Not signed off.** The full design is routed to GDS (run 05). signoff
 (run 06) passes every timing check in both modes at SS, TT and FF, gate
 simulation of both netlists, equivalence, LVS, crossings, power and static
-drop (2.36% on the worst rail), and fails routing on one marker. Its DRC
-check had not finished, and antennas have no rule on ASAP7. The project's
+drop (2.36% on the worst rail). It fails routing on one marker and DRC on
+101 markers at the power grid's via stacks, and antennas have no rule on
+ASAP7. The project's
 own checks pass on the routed design, idle power at 7.1% of full load
 among them, except the clock insertion delay. Figures come from the runs named in the table:
 function checks on commit 41a9508, the routed design on commit 0bb675e,
@@ -49,7 +50,7 @@ figures.
 | Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | run 05 |
 | Routing | no violation | 1 marker (M4 spacing at the stacked statistics sets), pending | run 06 |
 | LVS | clean | passes | run 06 |
-| DRC | clean | not finished | open |
+| DRC | clean | 101 markers at the grid's M6 and M7 via stacks, pending | run 06 |
 | Antennas | clean | N/A, ASAP7 has no antenna rules | run 06 |
 | Static IR drop | 3% per rail | 2.18% VDD, 2.36% VSS, at 18 bump points a rail | signoff ir, run 06 |
 | Vt mix | SLVT at most 35% | 9.6% | run 05 |
@@ -67,7 +68,8 @@ floorplan and scan targets).
 
 Open:
 
-- signoff's DRC check on the routed GDS (not finished in run 06).
+- DRC: 81 markers of M6 maximum width and 20 of V7 enclosure at the
+  power grid's via stacks (run 06).
 - One router marker: the lowest read-data pin of the upper statistics set
   lies on the abutment with the lower set (run 05).
 - Clock insertion delay, 331.7 ps against 300 ps (runs 04 and 05).
