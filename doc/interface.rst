@@ -64,8 +64,11 @@ and s_axi_awprot and s_axi_arprot are not present.
 
 Registers in the cfg domain answer within a few clk_cfg cycles. An access
 to a core resource (CMD, the TAP registers, the matrix and coefficient
-windows) crosses to the core and back, and a matrix access waits while a
-solve is running, at most 300 clk_core cycles.
+windows) crosses to the core and back. The solver has priority on the
+matrix and coefficient memories for the whole solve, so a matrix or
+coefficient access that arrives during a solve waits until the solve ends,
+at most 300 clk_core cycles, and is then carried out. A coefficient read
+that waited returns the set that the solve completed.
 
 3.1 Responses
 -------------
@@ -88,7 +91,8 @@ starts, before its acknowledge has returned, keeps its effect.
    wstrb not 4'b1111 on CMD, a TAP register or the         write
    matrix window
    Write to a TAP register or CMD.COMMIT while an update   write
-   or solve is running
+   runs, from its start to its end (plan, section 7),
+   parked time and solve included
    Access to a core resource during a core reset, or       read, write
    pending when one starts
    ======================================================  ===========
@@ -163,7 +167,8 @@ is write-only.
    ====  ==========  ================================================
    Bit   Field       Function
    ====  ==========  ================================================
-   0     UPDATE      An update is capturing or integrating
+   0     UPDATE      An update is capturing or integrating, or is
+                     parked (plan, section 10.4)
    1     SOLVE       The solver is running
    2     CORE_RESET  The internal core reset is asserted
    3     SET_VALID   At least one coefficient set is complete
@@ -205,20 +210,26 @@ listed below.
    ==================================  ============================================
    AXI and solver on the matrix        The AXI access waits until the solve ends,
                                        so a solve sees one matrix throughout
-   AXI and solver on the coefficients  Readback uses the last complete set while
-                                       the solver writes the other, so they never
-                                       share an entry
+   AXI and solver on the coefficients  A read during a solve waits for its end and
+                                       returns the set that the solve completed.
+                                       Readback never sees a set being written
    Engine and solver on the            The engine fills one set and the solver
-   statistics sets                     reads the other. They swap only when the
-                                       solver is idle
+   statistics sets                     reads the other. Updates run one at a
+                                       time, so they swap only while the solver
+                                       is idle and a solve never restarts
    Capture and engine on the capture   Never in the same clock (plan, section 5)
    buffers
    Tap commit and samples in flight    Each word uses one tap set in both phases
                                        (plan, section 4.3)
+   Tap commit and the next update      The next update's first block holds only
+                                       words filtered with the committed taps
+                                       (plan, section 7)
    Register write and running update   CONFIG and COMMIT_EN apply from the next
-                                       update. Clearing RX_EN abandons the update
-                                       unless it is solving. TAP and CMD.COMMIT
-                                       writes get SLVERR
+                                       update. Clearing RX_EN parks the update
+                                       unless it is solving, and setting RX_EN
+                                       again resumes it (plan, section 10.4).
+                                       TAP and CMD.COMMIT writes get SLVERR
    AXI write and read at once          The write is taken first
-   START while an update runs          Dropped
+   START while an update runs          Dropped, also while it is parked or
+                                       solving
    ==================================  ============================================

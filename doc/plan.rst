@@ -296,8 +296,11 @@ band k + 1, which starts on the next block.
 Two statistics sets (fakeram7_128x64 each) are double-buffered. The engine
 fills one while the solver reads the other. When the last band of the last
 sweep of an update has been written, the sets swap and the solver starts on
-the completed set. If the solver were still busy the swap would wait for it,
-which section 9 shows never happens.
+the completed set. Updates run one at a time (section 7), so the solver is
+always idle at the swap: the sets never swap while the solver is busy, and a
+solve never restarts. A parked update (section 10.4) keeps its partial
+statistics in the filling set and swaps only once its last band of its last
+sweep is written.
 
 7. Update Control
 =================
@@ -305,14 +308,35 @@ which section 9 shows never happens.
 An update is one group of 2^a sweeps of B bands each, followed by a solve
 and, when enabled, a tap commit. B (1 to 32), a (0 to 7), the step s (0 to
 15) and COMMIT_EN are taken from the registers when the update starts and
-held until it ends, so a register write during an update takes effect with
-the next one.
+held until it ends, parked time included (section 10.4), so a register
+write during an update takes effect with the next one.
 
-An update starts when CMD.START is written, or at once when CTRL.LOOP is 1,
-in both cases only while receive is enabled and the engine is idle. A
-start written while the engine is busy or receive is disabled is dropped.
-The engine is idle again once its sets have swapped, so in loop mode the
-next update captures while the solver still works on the last one.
+An update runs from its start to its end: all 32 coefficient entries
+written and, with COMMIT_EN, the new taps committed. The engine is busy for
+that whole time (capture, integration, any parked time, swap and solve) and
+for the settling clocks below. An update starts when CMD.START is written,
+or at once when CTRL.LOOP is 1, in both cases only while receive is enabled
+and the engine is idle. A start written while the engine is busy or receive
+is disabled is dropped. This includes a start during the solve and a start
+while the update is parked. In loop mode the next update starts only after
+the previous one has ended.
+
+The first block of the next update holds only output words that were
+filtered with the committed taps. The solve ends with the later of its
+commit edge (the edge on which the FIR's active taps take the new values)
+and its last coefficient write. solve_active falls one clock after that
+edge, and the engine stays busy for three clocks more, so it is idle again
+no earlier than 4 clocks after the commit edge (exactly 4 at 32 bands). A
+start in the next clock reaches the capture 5 clocks after the commit edge,
+and the first word the capture can take is captured 6 clocks (the FIR
+latency) after it. That word entered FIR stage 0 on the commit edge, so it
+enters stage 1 after the commit and uses the new taps (section 4.3). The
+64-word alignment of section 5 then applies. With COMMIT_EN clear the same
+clocks follow the last coefficient write.
+
+A loop update that captured its next group while the solver still worked on
+the last one would measure the error that the pending commit is about to
+remove, and with a full step the loop would overcorrect (e, then -e).
 
 8. Solver
 =========
@@ -402,9 +426,17 @@ a = 0, from the START write to the commit. The testbench measures it.
    Total, against 8,992                             8,832
    ===============================================  ======
 
-In loop mode the next update finishes a group no sooner than 512 cycles
-after the swap (one block captured and one integrated), while the solver
-needs at most 32 x 2N + 20 = 276 cycles, so the swap never waits.
+Updates run one at a time (section 7), so the swap never waits for the
+solver and the budget is unchanged. In loop mode at 32 bands the next
+update is taken 5 cycles after the commit, without the clock-domain
+transfer, and its first word is captured 6 to 69 cycles after the commit
+(the wait for the 64-word boundary, with a valid word every clock). The loop
+period is the update time from the capture of its first word to the commit
+plus that wait.
+
+The budget holds for an update with receive enabled throughout. Time parked
+with receive disabled (section 10.4) adds to the time from START to commit,
+and the resumed block waits again for a 64-word boundary.
 
 10. Clocks, Resets and Modes
 ============================
@@ -425,9 +457,13 @@ are timed as synchronous.
    clk_cfg   clk_cfg   2.0 ns   10 ns    registers, AXI4-Lite
    ========  ========  =======  =======  =====================
 
-Every transfer between the domains is a timed single-cycle path. Levels are
-held for at least two core cycles. Events cross as toggles in both
-directions, so that neither side counts an event twice or misses one.
+Every transfer between the domains is a timed single-cycle path. The
+chip routes the two clocks to the pins separately, so each transfer carries
+50 ps of skew between the pins on top of the uncertainty, in both setup
+and hold, and the integration notes give the same figure as the chip's
+limit. Levels are held for at least two core cycles. Events cross as
+toggles in both directions, so that neither side counts an event twice or
+misses one.
 
 10.2 Clock gates
 ----------------
@@ -444,7 +480,9 @@ register sees its reset. The enables are listed below.
    FIR              receive enabled in this or the last clock, or a
                     valid bit in the pipeline
    Taps             receive enabled, a shadow write or a commit
-   Capture, engine  update active (sweep gate)
+   Capture, engine  update running and not parked, a start, LOOP with
+                    receive enabled, or a parked update with receive
+                    enabled (sweep gate)
    Solver           solve active
    Capture buffers  capture writing or engine reading that buffer
    Statistics sets  engine or solver accessing that set
@@ -452,6 +490,10 @@ register sees its reset. The enables are listed below.
    Coefficients     read clock: a pending register access; write clock:
                     solver active
    ===============  ====================================================
+
+The sweep gate stays open through the solve, because the engine is busy
+until the update ends (section 7). A parked update (section 10.4) closes it,
+and only the always-on enable logic watches RX_EN to open it again.
 
 Register banks with a load enable get clock gates inferred in synthesis.
 The test enable of every clock gate is scan_en. In idle (receive disabled,
@@ -491,10 +533,46 @@ one, completes with SLVERR.
 Clearing CTRL.RX_EN stops the FIR. Stage 0 forces valid low from the next
 clock, so sample_out_valid falls within 6 cycles and no word is repeated,
 and the FIR gate closes once the pipeline is empty. The delay line is
-cleared. An update in its capture or integration phase is abandoned and
-its partial statistics set is not swapped, while a solve already started
-completes and commits. Setting RX_EN again restarts the FIR with the same
-latency, and a new update needs a new start.
+cleared. The output word index is not reset by a receive disable. It counts
+from 0 after each core reset only (section 4.4). Setting RX_EN again
+restarts the FIR with the same latency.
+
+An update in its capture or integration phase is parked, not abandoned:
+
+#. From the clock in which FIR stage 0 forces valid low, the capture takes
+   no word, and the at most five words still leaving the FIR are not
+   captured.
+   The block whose capture was in progress is discarded. Every block that
+   was already completely captured is still integrated and its four
+   statistics are written. The engine's clock stays enabled until the last
+   statistics write of that block is done.
+#. Then the capture and the engine park with the sweep gate closed, so idle
+   power is unaffected. Sweep number, band number, capture buffer order, the
+   partial statistics set and the update's B, a, s and COMMIT_EN are kept.
+   STATUS.UPDATE stays 1.
+#. When RX_EN is set again, the always-on enable logic opens the sweep gate
+   and the update resumes. The discarded block is captured again, starting
+   at the first output word whose index is a multiple of 64 and that reaches
+   the capture after receive is enabled again (the same 64-word alignment as
+   at a start). The capture waits until RX_EN has been high on five
+   consecutive clocks, so a word received before the disable never starts
+   it. The block goes to the capture buffer the discarded one used, and the
+   later blocks follow without gaps in the word index. No band is counted
+   twice and none is skipped, so the statistics equal those of an unbroken
+   update whose blocks are those words.
+#. If RX_EN is set again before the update has parked, the capture resumes
+   in the same way while the engine finishes the completed blocks.
+#. If the last block of the update was completely captured before the
+   disable, nothing is parked, and the update integrates, swaps, solves and
+   commits. A solve already started completes and commits whatever RX_EN
+   does.
+#. START while an update is parked is dropped, because the update is
+   running. A core reset ends a parked update. A cfg reset clears CTRL.RX_EN
+   and therefore parks the update like any disable.
+
+With abandonment, an update of 2^a x B blocks would need 256 x B x 2^a
+cycles of unbroken reception (1.05 ms at a = 7, B = 32), which 0.5 ms TDD
+receive slots never give, so the taps would never update.
 
 10.5 Modes
 ----------
@@ -562,14 +640,17 @@ high and synchronous.
    fir_busy               1       fir     clocking    A valid bit in the pipeline
    capture_start          1       engine  capture     Arm at the next 64-word boundary
    capture_blocks         12      engine  capture     Blocks to capture, B x 2^a
-   capture_abort          1       engine  capture     Abandon the update
+   capture_halt           1       engine  capture     Take no word, discard the block in progress
    block_done             1       capture engine      Last word of a block written
    block_buffer           1       capture engine      Buffer holding that block
    buffer_read            1       engine  capture     Capture buffer read enable
    buffer_select          1       engine  capture     Buffer to read
    buffer_address         8       engine  capture     Word to read
    buffer_data            64      capture engine      Read data, one clock after the read
-   update_active          1       engine  clocking    Sweep gate enable
+   update_active          1       engine  regs        STATUS.UPDATE
+   update_running         1       engine  regs        Update from start to end, solve included
+   update_parked          1       engine  clocking    Update parked (section 10.4)
+   sweep_active           1       engine  clocking    Sweep gate enable
    solve_start            1       engine  solver      Completed set ready, one clock
    update_bands_m1        5       engine  solver      B - 1 of this update
    update_step            4       engine  solver      s of this update
@@ -577,7 +658,8 @@ high and synchronous.
    stats_read             1       solver  engine      Statistics read enable
    stats_address          7       solver  engine      Entry to read, completed set
    stats_data             64      engine  solver      Read data, one clock after the read
-   solve_active           1       solver  clocking    Solve gate enable
+   solve_active           1       solver  clocking,   Solve gate enable, solve running
+                                          engine
    set_count              16      solver  regs        SET_COUNT
    update_count           16      solver  regs        UPDATE_COUNT
    memory_request         1       regs    solver      Matrix or coefficient access, one clock
@@ -666,7 +748,9 @@ on one side edge on M4. A macro whose height is no multiple of the 48 nm M4
 track pitch is lowered by less than one pitch, so that its pins lie on the
 M4 tracks. This applies to the coefficient memory (28.0 um tall), whose
 pins sat 32 nm off the tracks when flush and could not be reached by the
-detailed router (runs, record 04).
+detailed router (runs, record 04). The two statistics sets are stacked one
+halo (1.08 um) apart, because abutted, a wire on a top pin of the lower set
+came closer to the upper set than M4 spacing allows (runs, record 05).
 
 12.3 Pins
 ---------
@@ -713,9 +797,30 @@ core, before taps and tie cells.
 ==============
 
 The grid uses the cell rails on M1 and M2 and a mesh on M8 (horizontal) and
-M9 (vertical), with the supply pins on M9. Below M8 only the straps and via
-stacks that the drop needs are used, so that M3 to M7 stay for signals. The
-SRAMs' M4 supply pins are crossed by macro grid straps. Static drop is
+M9 (vertical), with the supply pins on M9. Below M8 the rails reach the
+mesh through a ladder of sparse straps, so that M3 to M7 stay mostly for
+signals. The ladder is listed below.
+
+.. table:: Power grid straps
+
+   =====  ==========  ========  ========  =====================================
+   Layer  Direction   Width     Pitch     Use
+   =====  ==========  ========  ========  =====================================
+   M1     horizontal  0.018 um  0.54 um   cell rails
+   M2     horizontal  0.018 um  0.54 um   cell rails, doubled
+   M5     vertical    0.12 um   10.8 um   taps from the rails
+   M6     horizontal  0.288 um  10.8 um   ladder
+   M7     vertical    0.544 um  21.6 um   ladder
+   M8     horizontal  1.6 um    10.8 um   mesh
+   M9     vertical    1.6 um    21.6 um   mesh and supply pins
+   =====  ==========  ========  ========  =====================================
+
+Each layer of the ladder has straps of its own because a via stack straight
+from M5 to M8 lands on M6 pads 1.6 um tall, and M6 allows at most 0.64 um
+across its direction (runs, record 07). The via arrays from M5 to M8 use a
+cut pitch of 78 nm and those from M8 to M9 114 nm, because the default
+arrays break the cut spacing rules. The SRAMs' M4 supply pins are crossed
+by macro grid straps on M5, which join the M6 straps. Static drop is
 judged at the workload's power plus 1.5 mW for each capture buffer and
 statistics set and 0.8 mW for the matrix and the coefficient memory, with
 a limit of 3% per rail.

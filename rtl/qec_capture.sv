@@ -16,7 +16,7 @@ module qec_capture
 
   input  logic                  capture_start,
   input  logic [11:0]           capture_blocks,
-  input  logic                  capture_abort,
+  input  logic                  capture_halt,
   output logic                  block_done,
   output logic                  block_buffer,
 
@@ -33,7 +33,7 @@ module qec_capture
   // Block sequencing
   // ==========================================================================
 
-  logic                  armed;
+  logic                  pending;
   logic                  capturing;
   logic [11:0]           blocks_left;
   logic [7:0]            fill_address;
@@ -42,45 +42,50 @@ module qec_capture
   logic                  take;
   logic                  block_end;
 
-  // A capture begins on the first word at a 64-word boundary once armed,
-  // including the clock in which capture_start arrives.
-  assign take_first = (armed || capture_start) && !capturing && word_valid && (word_index == 6'd0);
-  assign take = take_first || (capturing && word_valid);
+  // pending marks an update with blocks left to capture. A block begins on
+  // the first word at a 64-word boundary while pending, including the clock
+  // in which capture_start arrives. No word is taken while halted.
+  assign take_first = (pending || capture_start) && !capturing && !capture_halt && word_valid
+                      && (word_index == 6'd0);
+  assign take = take_first || (capturing && word_valid && !capture_halt);
   assign block_end = take && (fill_address == 8'hff);
 
-  // fill_address and fill_buffer are zero whenever no capture is running,
-  // so the first word of an update always lands at buffer 0, address 0.
-  // A block count of 4096 arrives as zero and wraps to 4095 here.
+  // fill_address is zero whenever no block is being captured, and
+  // fill_buffer is zero whenever no update is capturing, so the first word
+  // of an update always lands at buffer 0, address 0. A halt discards the
+  // block in progress and keeps the buffer order and the blocks left, so
+  // the block is captured again into the same buffer. A block count of
+  // 4096 arrives as zero and wraps to 4095 here.
   always_ff @(posedge clk) begin
     if (rst) begin
-      armed <= 1'b0;
+      pending <= 1'b0;
       capturing <= 1'b0;
       blocks_left <= 12'd0;
       fill_address <= 8'd0;
       fill_buffer <= 1'b0;
-    end else if (capture_abort) begin
-      armed <= 1'b0;
-      capturing <= 1'b0;
-      fill_address <= 8'd0;
-      fill_buffer <= 1'b0;
     end else begin
       if (capture_start) begin
-        armed <= 1'b1;
+        pending <= 1'b1;
         blocks_left <= capture_blocks - 12'd1;
       end
-      if (take_first) begin
-        armed <= 1'b0;
-        capturing <= 1'b1;
-      end
-      if (take) begin
-        fill_address <= fill_address + 8'd1;
-      end
-      if (block_end) begin
-        fill_buffer <= !fill_buffer;
-        blocks_left <= blocks_left - 12'd1;
-        if (blocks_left == 12'd0) begin
-          capturing <= 1'b0;
-          fill_buffer <= 1'b0;
+      if (capture_halt) begin
+        capturing <= 1'b0;
+        fill_address <= 8'd0;
+      end else begin
+        if (take_first) begin
+          capturing <= 1'b1;
+        end
+        if (take) begin
+          fill_address <= fill_address + 8'd1;
+        end
+        if (block_end) begin
+          fill_buffer <= !fill_buffer;
+          blocks_left <= blocks_left - 12'd1;
+          if (blocks_left == 12'd0) begin
+            pending <= 1'b0;
+            capturing <= 1'b0;
+            fill_buffer <= 1'b0;
+          end
         end
       end
     end
@@ -96,7 +101,7 @@ module qec_capture
   logic [WORD_WIDTH-1:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (rst || capture_abort) begin
+    if (rst) begin
       write0 <= 1'b0;
       write1 <= 1'b0;
       block_done <= 1'b0;

@@ -18,7 +18,8 @@ module qec_clocking (
   input  logic fir_busy,
   input  logic tap_write,
   input  logic tap_commit,
-  input  logic update_active,
+  input  logic sweep_active,
+  input  logic update_parked,
   input  logic solve_start,
   input  logic solve_active,
 
@@ -74,7 +75,10 @@ module qec_clocking (
 
   assign fir_enable    = core_reset || rx_enable || rx_enable_last || fir_busy;
   assign taps_enable   = core_reset || rx_enable || tap_write || tap_commit;
-  assign sweep_enable  = core_reset || update_active || start || (loop_enable && rx_enable);
+  // A parked update keeps the sweep gate closed until receive is enabled
+  // again, and only this always-on logic watches rx_enable for it.
+  assign sweep_enable  = core_reset || sweep_active || start || (loop_enable && rx_enable)
+                         || (update_parked && rx_enable);
   assign solver_enable = core_reset || solve_active || solve_start;
 
   // Unit gates

@@ -20,7 +20,7 @@ module qec_engine
 
   output logic                   capture_start,
   output logic [11:0]            capture_blocks,
-  output logic                   capture_abort,
+  output logic                   capture_halt,
   input  logic                   block_done,
   input  logic                   block_buffer,
   output logic                   buffer_read,
@@ -29,7 +29,11 @@ module qec_engine
   input  logic [63:0]            buffer_data,
 
   output logic                   update_active,
+  output logic                   update_running,
+  output logic                   update_parked,
+  output logic                   sweep_active,
   output logic                   solve_start,
+  input  logic                   solve_active,
   output logic [4:0]             update_bands_m1,
   output logic [3:0]             update_step,
   output logic                   update_commit,
@@ -197,10 +201,26 @@ module qec_engine
   // Update control
   // ==========================================================================
 
+  // Clocks from the end of a solve (solve_active low) to the end of the
+  // update. With the start clock and the capture_start register the next
+  // capture_start arrives 5 clocks after the commit edge, so its first word
+  // is the one that entered FIR stage 0 at the commit edge (new taps).
+  localparam logic [1:0] SETTLE = 2'd2;
+
   logic        busy;
+  logic        solving;
+  logic        parked;
   logic        rx_enabled;
+  logic [3:0]  rx_history;
+  logic        rx_settled;
   logic        start_update;
-  logic        abandon;
+  logic        halt;
+  logic        park;
+  logic        solved;
+  logic        update_end;
+  logic [1:0]  settle;
+  logic [1:0]  blocks_open;
+  logic        band_written;
   logic        swap;
   logic        swap_pending;
   logic        fill_set;
@@ -208,18 +228,46 @@ module qec_engine
   logic [2:0]  average_q;
   logic [3:0]  step_q;
   logic        commit_q;
+  logic        access0;
+  logic        access1;
+  logic        add_high;
+  logic [1:0]  write_index;
 
+  // One update at a time: busy runs from the start through the solve and
+  // SETTLE clocks after it, so a start during that time is dropped.
   assign start_update = !busy && rx_enable && (start || loop_enable);
-  assign abandon = busy && !rx_enabled;
-  assign swap = swap_pending && !abandon;
-  assign capture_abort = abandon;
+  assign swap = swap_pending;
+  assign solved = solving && !solve_start && !solve_active;
+  assign update_end = solved && (settle == SETTLE);
 
-  // The abandon path is taken from a local copy of rx_enable, because the
-  // level comes from the register clock domain and fans out widely here.
+  // Receive counts as settled once rx_enable was high on the last five
+  // clocks, so every FIR output word after that was received after the
+  // enable. Until then the capture is halted.
+  assign rx_settled = rx_enabled && (rx_history == 4'hf);
+  assign halt = busy && !solving && !rx_settled;
+  assign capture_halt = halt;
+
+  // Blocks handed to the engine whose last statistics write is not done
+  assign band_written = add_high && (write_index == 2'd3);
+
+  // The update parks once receive is disabled and every completely
+  // captured block has its statistics written, with the stats write and
+  // the capture write stage empty, so no request is left high while the
+  // sweep gate is closed
+  assign park = busy && !solving && !parked && !rx_enabled && (blocks_open == 2'd0) && !block_done
+                && !access0 && !access1 && !swap_pending;
+
+  // The rx_enable copies are local, because the level comes from the
+  // register clock domain and fans out widely here.
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_enabled <= 1'b0;
+      rx_history <= 4'h0;
       busy <= 1'b0;
+      solving <= 1'b0;
+      parked <= 1'b0;
+      settle <= 2'd0;
+      blocks_open <= 2'd0;
       capture_start <= 1'b0;
       solve_start <= 1'b0;
       fill_set <= 1'b0;
@@ -228,18 +276,48 @@ module qec_engine
       capture_start <= start_update;
       solve_start <= swap;
       if (start_update) begin
+        rx_history <= 4'hf;
+      end else begin
+        rx_history <= {rx_history[2:0], rx_enabled};
+      end
+      if (start_update) begin
         busy <= 1'b1;
-      end else if (abandon || swap) begin
+      end else if (update_end) begin
         busy <= 1'b0;
       end
       if (swap) begin
+        solving <= 1'b1;
         fill_set <= !fill_set;
+      end else if (update_end) begin
+        solving <= 1'b0;
+      end
+      if (solved && !update_end) begin
+        settle <= settle + 2'd1;
+      end else begin
+        settle <= 2'd0;
+      end
+      if (park) begin
+        parked <= 1'b1;
+      end else if (rx_enabled) begin
+        parked <= 1'b0;
+      end
+      if (block_done && !band_written) begin
+        blocks_open <= blocks_open + 2'd1;
+      end else if (band_written && !block_done) begin
+        blocks_open <= blocks_open - 2'd1;
       end
     end
   end
 
-  // The sweep gate stays open for the solve_start clock, so the pulse ends
-  assign update_active = busy || solve_start;
+  // STATUS.UPDATE covers the capture and integration, parked included, and
+  // the solve_start clock
+  assign update_active = (busy && !solving) || solve_start;
+  assign update_running = busy;
+  assign update_parked = parked;
+
+  // Sweep gate enable. The always-on enable logic wakes a parked update
+  // when receive is enabled again.
+  assign sweep_active = busy && !parked;
 
   // Parameters of the running update
   always_ff @(posedge clk) begin
@@ -292,7 +370,7 @@ module qec_engine
       read_address <= 8'd0;
       read_select <= 1'b0;
       read_band <= 5'd0;
-    end else if (abandon || start_update) begin
+    end else if (start_update) begin
       read_active <= 1'b0;
       read_band <= 5'd0;
     end else if (block_done) begin
@@ -352,7 +430,7 @@ module qec_engine
   logic   integrated;
 
   always_ff @(posedge clk) begin
-    if (rst || abandon) begin
+    if (rst) begin
       data_marks <= '0;
       word_marks <= '0;
       product_marks <= '0;
@@ -488,7 +566,6 @@ module qec_engine
   qec_product_unit u_product_unit (
     .clk             (clk),
     .rst             (rst),
-    .clear           (abandon),
     .start           (integrated),
     .plus_re         (accumulator_plus_re),
     .plus_im         (accumulator_plus_im),
@@ -541,16 +618,12 @@ module qec_engine
   logic                   access;
   logic                   access_write;
   logic [6:0]             access_address;
-  logic                   access0;
-  logic                   access1;
   logic                   engine_write;
   logic [6:0]             engine_address;
   logic [STATS_WIDTH-1:0] engine_wdata;
   logic [1:0]             read_index;
-  logic [1:0]             write_index;
   logic                   old_load;
   logic [STATS_WIDTH-1:0] old_entry;
-  logic                   add_high;
   logic [HALF-1:0]        low_sum;
   logic                   low_carry;
   logic [HALF-1:0]        statistic_high;
@@ -573,7 +646,7 @@ module qec_engine
   end
 
   always_ff @(posedge clk) begin
-    if (rst || abandon) begin
+    if (rst) begin
       access0 <= 1'b0;
       access1 <= 1'b0;
       engine_write <= 1'b0;

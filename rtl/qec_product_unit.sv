@@ -7,7 +7,6 @@ module qec_product_unit
 (
   input  logic                               clk,
   input  logic                               rst,
-  input  logic                               clear,
   input  logic                               start,
   input  logic signed [INTEGRATOR_WIDTH-1:0] plus_re,
   input  logic signed [INTEGRATOR_WIDTH-1:0] plus_im,
@@ -103,7 +102,7 @@ module qec_product_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       issuing <= 1'b0;
       issue_step <= 3'd0;
     end else if (start) begin
@@ -167,7 +166,7 @@ module qec_product_unit
   logic [3*DIGITS-1:0]   negate;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       valid0 <= 1'b0;
       odd0 <= 1'b0;
     end else begin
@@ -212,7 +211,7 @@ module qec_product_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       valid1 <= 1'b0;
       odd1 <= 1'b0;
     end else begin
@@ -236,7 +235,7 @@ module qec_product_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       valid2 <= 1'b0;
       odd2 <= 1'b0;
     end else begin
@@ -270,7 +269,7 @@ module qec_product_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       valid3 <= 1'b0;
     end else begin
       valid3 <= valid2 && odd2;
@@ -291,7 +290,7 @@ module qec_product_unit
   logic [HIGH-1:0]       high_carry4;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       valid4 <= 1'b0;
     end else begin
       valid4 <= valid3;
@@ -315,7 +314,7 @@ module qec_product_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       statistic_valid <= 1'b0;
     end else begin
       statistic_valid <= valid4;

@@ -40,6 +40,7 @@ module qec_regs
 
   // Core status
   input  logic                       update_active,
+  input  logic                       update_running,
   input  logic                       solve_start,
   input  logic                       solve_active,
   input  logic [15:0]                set_count,
@@ -475,7 +476,7 @@ module qec_regs
 
   assign transfer_reset   = core_reset || cfg_reset;
   assign transfer_pending = (request_toggle != acknowledge_toggle);
-  assign update_busy      = update_active || solve_active || solve_start;
+  assign update_busy      = update_running || solve_active || solve_start;
   assign solver_idle      = !solve_active && !solve_start;
 
   // The solver takes its first memory access in the clock after

@@ -99,7 +99,7 @@ module santolina
   // Capture and engine
   logic                    capture_start;
   logic [11:0]             capture_blocks;
-  logic                    capture_abort;
+  logic                    capture_halt;
   logic                    block_done;
   logic                    block_buffer;
   logic                    buffer_read;
@@ -107,6 +107,9 @@ module santolina
   logic [7:0]              buffer_address;
   logic [63:0]             buffer_data;
   logic                    update_active;
+  logic                    update_running;
+  logic                    update_parked;
+  logic                    sweep_active;
 
   // Engine and solver
   logic                    solve_start;
@@ -150,7 +153,8 @@ module santolina
     .fir_busy           (fir_busy),
     .tap_write          (tap_write),
     .tap_commit         (tap_commit),
-    .update_active      (update_active),
+    .sweep_active       (sweep_active),
+    .update_parked      (update_parked),
     .solve_start        (solve_start),
     .solve_active       (solve_active),
     .buffer0_request    (buffer0_request),
@@ -208,6 +212,7 @@ module santolina
     .step               (step),
     .start              (start),
     .update_active      (update_active),
+    .update_running     (update_running),
     .solve_start        (solve_start),
     .solve_active       (solve_active),
     .set_count          (set_count),
@@ -270,7 +275,7 @@ module santolina
     .word_index      (word_index),
     .capture_start   (capture_start),
     .capture_blocks  (capture_blocks),
-    .capture_abort   (capture_abort),
+    .capture_halt    (capture_halt),
     .block_done      (block_done),
     .block_buffer    (block_buffer),
     .buffer_read     (buffer_read),
@@ -299,7 +304,7 @@ module santolina
     .start           (start),
     .capture_start   (capture_start),
     .capture_blocks  (capture_blocks),
-    .capture_abort   (capture_abort),
+    .capture_halt    (capture_halt),
     .block_done      (block_done),
     .block_buffer    (block_buffer),
     .buffer_read     (buffer_read),
@@ -307,7 +312,11 @@ module santolina
     .buffer_address  (buffer_address),
     .buffer_data     (buffer_data),
     .update_active   (update_active),
+    .update_running  (update_running),
+    .update_parked   (update_parked),
+    .sweep_active    (sweep_active),
     .solve_start     (solve_start),
+    .solve_active    (solve_active),
     .update_bands_m1 (update_bands_m1),
     .update_step     (update_step),
     .update_commit   (update_commit),
