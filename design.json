@@ -46,7 +46,10 @@
       "+test=reset_cfg",
       "+test=rx_toggle",
       "+test=memories",
-      "+test=axi_errors"
+      "+test=axi_errors",
+      "+test=rx_gap",
+      "+test=loop_commit",
+      "+test=config_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,7 +28,8 @@ WORKLOAD_BANDS = [3, 12, 23]
 WORKLOAD_GAIN = 1.03
 WORKLOAD_PHASE = 2.0
 
-Case = namedtuple("Case", "name words taps matrices updates")
+Case = namedtuple("Case", "name words taps matrices updates gaps loop_starts",
+                  defaults=((), ()))
 
 # ============================================================================
 # Signals
@@ -177,14 +178,13 @@ def memory_words(rows, rng=None):
 # ============================================================================
 
 
-def next_start(update):
+def next_start(update, gaps=()):
     """Earliest start word after an update, on a 64-word boundary."""
-    earliest = qm.update_end_word(update) + UPDATE_GAP
-    return -(-earliest // qm.BOUNDARY_WORDS) * qm.BOUNDARY_WORDS
+    return qm.next_boundary(qm.update_end_word(update, gaps) + UPDATE_GAP)
 
 
-def stream_length(update):
-    return qm.update_end_word(update) + TAIL_WORDS + 1
+def stream_length(update, gaps=()):
+    return qm.update_end_word(update, gaps) + TAIL_WORDS + 1
 
 
 def workload():
@@ -295,7 +295,92 @@ def saturation():
     return Case("saturation", words, taps, matrices, [first, second])
 
 
-RUNS = [workload, multiblock, bands1, saturation]
+def varied_tones(rng, total, bands):
+    """Tones that change every 64 words, so that no two blocks carry the same signal."""
+    samples = []
+    segment = 128
+    for start in range(0, 2 * total, segment):
+        tone_list = [(qm.band_bin(rng.randrange(bands)), rng.uniform(60, 400), random_phase(rng))
+                     for _ in range(rng.randint(1, 3))]
+        if rng.random() < 0.5:
+            tone_list.append((rng.uniform(-64, 64), rng.uniform(20, 200), random_phase(rng)))
+        samples.extend(tones(start, segment, tone_list))
+    return samples[:2 * total]
+
+
+def rx_gap():
+    """Receive disabled inside two updates.
+
+    The first gap falls 128 words into block 5, band 1 of the second sweep,
+    while block 4 is still being integrated, and the stream resumes on a
+    64-word boundary. The second gap falls 200 words into block 2 and the
+    stream resumes 56 words before the next boundary.
+    """
+    rng = random.Random(1005)
+    taps = [(rng.randint(-30, 30), rng.randint(-30, 30)) for _ in range(qm.TAPS)]
+    first = qm.Update(start_word=128, bands=4, average_log2=1, step=1, commit_enable=1,
+                      matrix=0)
+    gaps = [first.start_word + 5 * qm.BLOCK_WORDS + 128]
+    second = qm.Update(start_word=next_start(first, gaps), bands=3, average_log2=1, step=0,
+                       commit_enable=1, matrix=1)
+    gaps.append(second.start_word + 2 * qm.BLOCK_WORDS + 200)
+    total = stream_length(second, gaps)
+
+    words = quantize(receive(varied_tones(rng, total, 4), 0.95, 3.5, 4.0, rng))
+    matrices = [memory_words(fit_matrix(range(4), fitted_taps=1), rng),
+                memory_words(fit_matrix(range(3), fitted_taps=2), rng)]
+    return Case("rx_gap", words, taps, matrices, [first, second], gaps)
+
+
+LOOP_CANDIDATES = 24
+
+
+def loop_commit():
+    """Two updates in loop mode with a full step.
+
+    The second update starts by itself after the first, so its start word is
+    not known in advance. Its results are given for every 64-word boundary
+    from the end of the first update on, and the testbench picks the one
+    that the first new-tap output word allows.
+    """
+    rng = random.Random(1006)
+    taps = [(0, 0)] * qm.TAPS
+    first = qm.Update(start_word=128, bands=4, average_log2=1, step=0, commit_enable=1,
+                      matrix=0)
+    earliest = qm.next_boundary(qm.update_end_word(first) + 1)
+    starts = [earliest + qm.BOUNDARY_WORDS * i for i in range(LOOP_CANDIDATES)]
+    second = first._replace(start_word=starts[0])
+    total = stream_length(second._replace(start_word=starts[-1]))
+
+    words = quantize(receive(varied_tones(rng, total, 4), 1.06, 4.0, 3.0, rng))
+    matrices = [memory_words(fit_matrix(range(4), fitted_taps=2), rng)]
+    return Case("loop_commit", words, taps, matrices, [first, second], (), starts)
+
+
+def config_hold():
+    """Three updates whose registers change while they capture and solve.
+
+    The stream pauses after the last block of the third update, for the cfg
+    reset in its solve.
+    """
+    rng = random.Random(1007)
+    taps = [(rng.randint(-20, 20), rng.randint(-20, 20)) for _ in range(qm.TAPS)]
+    first = qm.Update(start_word=128, bands=16, average_log2=0, step=2, commit_enable=1,
+                      matrix=0)
+    second = qm.Update(start_word=next_start(first), bands=12, average_log2=1, step=0,
+                       commit_enable=0, matrix=0)
+    third = qm.Update(start_word=next_start(second), bands=32, average_log2=0, step=3,
+                      commit_enable=1, matrix=0)
+    gaps = [qm.update_end_word(third) + 1]
+    total = stream_length(third, gaps)
+
+    tone_list = [(qm.band_bin(k), rng.uniform(20, 80), random_phase(rng)) for k in range(32)]
+    words = quantize(receive(tones(0, 2 * total, tone_list), 1.04, -2.5, 3.0, rng))
+    matrices = [memory_words(fit_matrix(range(32)), rng)]
+    return Case("config_hold", words, taps, matrices, [first, second, third], gaps)
+
+
+RUNS = [workload, multiblock, bands1, saturation, rx_gap, loop_commit, config_hold]
 
 # ============================================================================
 # Contract checks
@@ -304,15 +389,44 @@ RUNS = [workload, multiblock, bands1, saturation]
 
 def check_case(case):
     updates = case.updates
+    gaps = case.gaps
     for i, update in enumerate(updates):
         if update.start_word % qm.BOUNDARY_WORDS or update.start_word < 2 * qm.BOUNDARY_WORDS:
             raise ValueError(f"{case.name}: start word {update.start_word}")
-        if i + 1 < len(updates) and updates[i + 1].start_word < next_start(update):
+        follows_loop = case.loop_starts and i + 1 == len(updates) - 1
+        if i + 1 < len(updates) and not follows_loop and \
+                updates[i + 1].start_word < next_start(update, gaps):
             raise ValueError(f"{case.name}: update {i + 1} starts too early")
         if update.matrix >= len(case.matrices):
             raise ValueError(f"{case.name}: update {i} names a missing matrix")
-    if len(case.words) < stream_length(updates[-1]) or len(case.words) >= MAX_WORDS:
+    last = updates[-1]
+    if case.loop_starts:
+        last = last._replace(start_word=case.loop_starts[-1])
+    if len(case.words) < stream_length(last, gaps) or len(case.words) >= MAX_WORDS:
         raise ValueError(f"{case.name}: stream of {len(case.words)} words")
+    if any(gap_update(case, gap) is None for gap in gaps):
+        raise ValueError(f"{case.name}: a gap lies outside every update")
+
+
+def gap_update(case, gap):
+    """Update whose capture a gap falls into, or that it directly follows."""
+    for u, update in enumerate(case.updates):
+        if update.start_word < gap <= qm.update_end_word(update, case.gaps) + 1:
+            return u
+    return None
+
+
+def case_results(case):
+    if not case.loop_starts:
+        return qm.run_updates(case.words, case.taps, case.matrices, case.updates, case.gaps)
+    results = qm.run_updates(case.words, case.taps, case.matrices, case.updates[:-1], case.gaps)
+    taps = results[-1].taps
+    candidates = {}
+    for start in case.loop_starts:
+        update = case.updates[-1]._replace(start_word=start)
+        candidates[start] = qm.run_updates(case.words, taps, case.matrices, [update],
+                                           case.gaps)[0]
+    return results + [candidates]
 
 
 # ============================================================================
@@ -337,10 +451,25 @@ def write_case(case, results, folder):
                      f"{u.commit_enable} {u.matrix}")
     (folder / "updates.txt").write_text("\n".join(lines) + "\n")
 
+    if case.gaps:
+        lines = [f"# {GENERATED}: update word"]
+        lines += [f"{gap_update(case, gap)} {gap}" for gap in case.gaps]
+        (folder / "gaps.txt").write_text("\n".join(lines) + "\n")
+
     for u, result in enumerate(results):
-        hex_file(folder / f"expect_{u}.hex",
-                 [f"{qm.coefficient_entry(c):016x}" for c in result.coefs]
-                 + [f"{qm.tap_read_value(tap):08x}" for tap in result.taps])
+        if isinstance(result, dict):
+            lines = [f"# {GENERATED}: start word of each result file expect_{u}_WORD.hex"]
+            lines += [str(start) for start in result]
+            (folder / f"starts_{u}.txt").write_text("\n".join(lines) + "\n")
+            for start, candidate in result.items():
+                expect_file(folder / f"expect_{u}_{start}.hex", candidate)
+        else:
+            expect_file(folder / f"expect_{u}.hex", result)
+
+
+def expect_file(path, result):
+    hex_file(path, [f"{qm.coefficient_entry(c):016x}" for c in result.coefs]
+             + [f"{qm.tap_read_value(tap):08x}" for tap in result.taps])
 
 
 def generate(target):
@@ -348,7 +477,7 @@ def generate(target):
     for run in RUNS:
         case = run()
         check_case(case)
-        results = qm.run_updates(case.words, case.taps, case.matrices, case.updates)
+        results = case_results(case)
         write_case(case, results, target / case.name)
         reports.append((case, results))
     return reports
@@ -379,6 +508,8 @@ def coverage(case, results):
                   large_power=0, tap_saturated=0, nonzero_step15=0)
     taps = case.taps
     for update, result in zip(case.updates, results):
+        if isinstance(result, dict):
+            continue
         for block in result.blocks:
             for word in block:
                 for sample in qm.unpack_word(word):
@@ -447,9 +578,18 @@ def report(reports):
     for case, results in reports:
         print(f"{case.name}: {len(case.words)} words, {len(case.updates)} updates")
         for u, (update, result) in enumerate(zip(case.updates, results)):
-            print(f"  update {u}: words {update.start_word} to {qm.update_end_word(update)}, "
+            if isinstance(result, dict):
+                starts = list(result)
+                print(f"  update {u}: loop start at {starts[0]} to {starts[-1]}, "
+                      f"B {update.bands}, a {update.average_log2}, s {update.step}, "
+                      f"commit {update.commit_enable}, taps from {result[starts[0]].taps}")
+                continue
+            print(f"  update {u}: words {update.start_word} to "
+                  f"{qm.update_end_word(update, case.gaps)}, "
                   f"B {update.bands}, a {update.average_log2}, s {update.step}, "
                   f"commit {update.commit_enable}, taps {result.taps}")
+        for gap in case.gaps:
+            print(f"  receive gap before word {gap}, update {gap_update(case, gap)}")
         counts = coverage(case, results)
         print("  " + ", ".join(f"{key} {value}" for key, value in counts.items()))
 

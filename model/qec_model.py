@@ -99,13 +99,13 @@ def tap_read_value(tap):
 # FIR
 # ============================================================================
 
-def fir_sample(x, n, taps):
-    """y[n] for the input samples x; samples before x[0] are zero."""
+def fir_sample(x, n, taps, floor=0):
+    """y[n] for the input samples x; samples before x[floor] are zero."""
     xr, xi = x[n]
     sum_re = 0
     sum_im = 0
     for k, (wr, wi) in enumerate(taps):
-        if n - k < 0:
+        if n - k < floor:
             break
         er, ei = x[n - k]
         sum_re += wr * er + wi * ei
@@ -115,12 +115,25 @@ def fir_sample(x, n, taps):
     return yr, yi
 
 
-def fir_output_words(x, taps, first, count):
-    """Output words first to first + count - 1, all formed with one tap set."""
+def delay_line_floor(word, clears):
+    """First sample that word still sees, after the last delay-line clear."""
+    return 2 * max((c for c in clears if c <= word), default=0)
+
+
+def fir_output_words(x, taps, first, count, clears=()):
+    """Output words first to first + count - 1, all formed with one tap set.
+
+    clears lists the words that follow a receive gap, whose delay line starts
+    empty.
+    """
     if 2 * (first + count) > len(x):
         raise ValueError("output words run past the end of the stream")
-    return [pack_word([fir_sample(x, 2 * m, taps), fir_sample(x, 2 * m + 1, taps)])
-            for m in range(first, first + count)]
+    words = []
+    for m in range(first, first + count):
+        floor = delay_line_floor(m, clears)
+        words.append(pack_word([fir_sample(x, 2 * m, taps, floor),
+                                fir_sample(x, 2 * m + 1, taps, floor)]))
+    return words
 
 
 def fir_words(words, tap_sets, valid=None):
@@ -397,9 +410,37 @@ def update_blocks(update):
     return update.bands << update.average_log2
 
 
-def update_end_word(update):
+def next_boundary(word):
+    return -(-word // BOUNDARY_WORDS) * BOUNDARY_WORDS
+
+
+def block_starts(update, gaps=()):
+    """First word of every block of an update.
+
+    A gap is the word that follows a receive disable. A block whose capture
+    was in progress at the gap is dropped and captured again from the first
+    64-word boundary at or after the gap, and the later blocks follow it.
+    """
+    starts = []
+    start = update.start_word
+    for _ in range(update_blocks(update)):
+        for gap in sorted(gaps):
+            if start < gap < start + BLOCK_WORDS:
+                start = next_boundary(gap)
+        starts.append(start)
+        start += BLOCK_WORDS
+    return starts
+
+
+def update_end_word(update, gaps=()):
     """Output index of the last word of the last block."""
-    return update.start_word + BLOCK_WORDS * update_blocks(update) - 1
+    return block_starts(update, gaps)[-1] + BLOCK_WORDS - 1
+
+
+def gather_blocks(x, taps, starts, clears=()):
+    first = starts[0]
+    output = fir_output_words(x, taps, first, starts[-1] + BLOCK_WORDS - first, clears)
+    return [output[s - first:s - first + BLOCK_WORDS] for s in starts]
 
 
 def run_update(blocks, update, taps, matrix):
@@ -412,18 +453,17 @@ def run_update(blocks, update, taps, matrix):
     return UpdateResult(blocks, integrators, entries, coefs, taps)
 
 
-def run_updates(words, taps, matrices, updates):
+def run_updates(words, taps, matrices, updates, gaps=()):
     """Results of updates on one stream, each seeing the taps left by the last.
 
     The blocks of an update are filtered with the taps in effect at its start,
-    which holds when every tap switch lands before the next start word.
+    which holds when every tap switch lands before the next start word. gaps
+    lists the stream words that follow a receive disable.
     """
     x = stream_samples(words)
     results = []
     for update in updates:
-        count = update_blocks(update)
-        output = fir_output_words(x, taps, update.start_word, BLOCK_WORDS * count)
-        blocks = capture_blocks(output, update.start_word, count, update.start_word)
+        blocks = gather_blocks(x, taps, block_starts(update, gaps), gaps)
         result = run_update(blocks, update, taps, matrices[update.matrix])
         taps = result.taps
         results.append(result)

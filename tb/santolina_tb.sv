@@ -43,6 +43,10 @@ module santolina_tb;
   localparam int LATENCY     = 6;
   localparam int RX_SETTLE   = 4;
   localparam int CFG_SETTLE  = 16;
+  localparam int PAUSE_SETTLE = 32;
+  localparam int RESUME_DELAY = 32;
+  localparam int PARK_CYCLES  = 2000;
+  localparam int MATRIX_WAIT  = 300;
   localparam int AXI_TIMEOUT = 1000;
   localparam int MAX_ERRORS  = 10;
 
@@ -127,6 +131,8 @@ module santolina_tb;
 
   realtime axi_mark         = -1.0;
   realtime last_w_time      = 0.0;
+  realtime last_b_time      = 0.0;
+  realtime last_ar_time     = 0.0;
   realtime last_r_time      = 0.0;
   int      last_w_index     = -1;
   bit      axi_backpressure = 1'b0;
@@ -275,6 +281,7 @@ module santolina_tb;
   bit           stream_quiet     = 1'b0;
   logic [47:0]  stimulus [$];
   int           stimulus_next    = 0;
+  int           stimulus_hold    = 32'h7FFF_FFFF;
   int           stream_index     = -1;
   longint       file_first_cycle = -1;
   realtime      file_first_time;
@@ -309,6 +316,7 @@ module santolina_tb;
     logic        must_drop;
     logic [15:0] epoch;
     logic        from_file;
+    logic [31:0] index;
   } input_record_t;
 
   typedef struct {
@@ -317,6 +325,7 @@ module santolina_tb;
     logic [47:0] w2;
     logic [47:0] seen;
     longint      at;
+    int          index;
   } pending_word_t;
 
   input_record_t input_ring [16];
@@ -340,6 +349,11 @@ module santolina_tb;
   int            clamp_low      = 0;
   int            core_reset_low = 0;
 
+  // Stream words around the last resolved tap switch: the last one that only
+  // the old taps explain, and the first one that only the new taps explain
+  int            last_old_word  = -1;
+  int            first_new_word = -1;
+
   initial begin
     for (int i = 0; i < 16; i++) input_ring[i] = '0;
   end
@@ -352,7 +366,8 @@ module santolina_tb;
       history2 = '0;
     end
     if (tap_pending) begin
-      pending.push_back('{w0: record.data, w1: history1, w2: history2, seen: seen, at: cycle});
+      pending.push_back('{w0: record.data, w1: history1, w2: history2, seen: seen, at: cycle,
+                          index: record.from_file ? int'(record.index) : -1});
     end else begin
       high = 0;
       low  = 0;
@@ -419,7 +434,9 @@ module santolina_tb;
     logic [47:0] old_word, new_word;
     int          old_high, old_low, new_high, new_low;
     bit          switched;
-    switched = 1'b0;
+    switched       = 1'b0;
+    last_old_word  = -1;
+    first_new_word = -1;
     foreach (pending[i]) begin
       old_high = 0; old_low = 0; new_high = 0; new_low = 0;
       old_word = fir_word(pending[i].w0, pending[i].w1, pending[i].w2, model_taps, taps, old_high, old_low);
@@ -427,7 +444,9 @@ module santolina_tb;
       if (!switched && pending[i].seen == old_word) begin
         clamp_high += old_high;
         clamp_low  += old_low;
+        if (old_word != new_word) last_old_word = pending[i].index;
       end else if (pending[i].seen == new_word) begin
+        if (!switched) first_new_word = pending[i].index;
         switched = 1'b1;
         clamp_high += new_high;
         clamp_low  += new_low;
@@ -467,7 +486,7 @@ module santolina_tb;
       stream_index = -1;
       case (stream_mode)
         STREAM_FILE: begin
-          if (stimulus_next < stimulus.size()) begin
+          if (stimulus_next < stimulus.size() && stimulus_next < stimulus_hold) begin
             valid        = 1'b1;
             data         = stimulus[stimulus_next];
             stream_index = stimulus_next;
@@ -489,6 +508,7 @@ module santolina_tb;
       record.must_drop = sb_must_drop;
       record.epoch     = sb_epoch[15:0];
       record.from_file = valid && stream_mode == STREAM_FILE;
+      record.index     = 32'(stream_index);
       input_ring[int'(cycle % 16)] = record;
       sample_in_valid = valid;
       sample_in_data  = data;
@@ -555,6 +575,7 @@ module santolina_tb;
           last_w_index = stream_index;
         end
         if (b_hit) begin
+          last_b_time  = $realtime + period_ns / 4;
           write_result = s_axi_bresp;
           b_done       = 1'b1;
         end
@@ -602,6 +623,7 @@ module santolina_tb;
         #(period_ns * 1.5);
         ar_hit = s_axi_arvalid && s_axi_arready;
         r_hit  = s_axi_rvalid && s_axi_rready;
+        if (ar_hit) last_ar_time = $realtime + period_ns / 4;
         if (r_hit) begin
           read_result = s_axi_rdata;
           read_code   = s_axi_rresp;
@@ -780,8 +802,10 @@ module santolina_tb;
   } update_t;
 
   typedef update_t update_list_t [$];
+  typedef int int_list_t [$];
 
   logic [31:0] matrix_image [256];
+  int          loop_switch_word = -1;
 
   // The sequences are methods of a class because Verilator copies a module
   // task into every caller, which made the build take tens of minutes.
@@ -975,6 +999,28 @@ module santolina_tb;
       end
     endtask
 
+    // Polls STATUS and UPDATE_COUNT while an update is parked, and stops at
+    // the first failure
+    task expect_parked(int cycles, int count_expected, string what);
+      logic [31:0] status;
+      int          count;
+      longint      end_cycle;
+      end_cycle = cycle + longint'(cycles);
+      while (cycle < end_cycle) begin
+        read_status(status);
+        if ((status & (STATUS_UPDATE | STATUS_SOLVE)) != STATUS_UPDATE) begin
+          fail($sformatf("%s: STATUS 0x%08h, expected UPDATE alone (parked)", what, status));
+          return;
+        end
+        read_count(UPDATE_COUNT_ADDR, count);
+        if (count != count_expected) begin
+          fail($sformatf("%s: UPDATE_COUNT %0d, expected %0d", what, count, count_expected));
+          return;
+        end
+        core_wait(40);
+      end
+    endtask
+
     task load_matrix(logic [31:0] words [$]);
       for (int i = 0; i < words.size(); i++) reg_write(MATRIX_ADDR + 12'(4 * i), words[i]);
     endtask
@@ -1052,6 +1098,18 @@ module santolina_tb;
     task bench_init();
       logic [31:0] data;
       tapset_t     t;
+
+      // A second run in the same simulation first lets the words in flight
+      // leave with the scoreboard off
+      if (sb_on) begin
+        sb_on       = 1'b0;
+        stream_mode = STREAM_IDLE;
+        core_wait(2 * LATENCY + 16);
+        tap_pending = 1'b0;
+        pending.delete();
+        model_taps  = '0;
+      end
+
       rst_core_n   = 1'b0;
       rst_cfg_n    = 1'b0;
       axi_check_on = 1'b1;
@@ -1141,6 +1199,44 @@ module santolina_tb;
       return updates;
     endfunction
 
+    function int_list_t read_numbers(string path, int fields);
+      int_list_t numbers;
+      int        fd, first, second;
+      string     line;
+      fd = $fopen(path, "r");
+      if (fd == 0) abort($sformatf("cannot open %s", path));
+      while (!$feof(fd)) begin
+        line = "";
+        void'($fgets(line, fd));
+        if (line.len() < 1 || line.substr(0, 0) == "#") continue;
+        if (fields == 1 && $sscanf(line, "%d", first) == 1) numbers.push_back(first);
+        if (fields == 2 && $sscanf(line, "%d %d", first, second) == 2) begin
+          numbers.push_back(first);
+          numbers.push_back(second);
+        end
+      end
+      $fclose(fd);
+      return numbers;
+    endfunction
+
+    function bit file_exists(string path);
+      int fd;
+      fd = $fopen(path, "r");
+      if (fd == 0) return 1'b0;
+      $fclose(fd);
+      return 1'b1;
+    endfunction
+
+    function int result_mismatches(hex_words_t expect_words, logic [63:0] coefs [32], tapset_t t);
+      int count;
+      count = 0;
+      for (int k = 0; k < taps; k++)
+        if (tap_read_value(t, k) !== expect_words[32+k][31:0]) count++;
+      for (int j = 0; j < 32; j++)
+        if (coefs[j] !== expect_words[j]) count++;
+      return count;
+    endfunction
+
     task load_matrix_file(string dir, int m);
       hex_words_t  words;
       logic [31:0] matrix [$];
@@ -1159,11 +1255,13 @@ module santolina_tb;
       hex_words_t   words;
       hex_words_t   expect_words;
       update_list_t updates;
+      int_list_t    gap_list;
+      int           gap_word [int];
       tapset_t      t, init_taps;
-      logic [63:0]  entry;
+      logic [63:0]  coefs [32];
       logic [31:0]  data;
       int           count, matrix_loaded, bands;
-      bit           full_set_seen;
+      bit           full_set_seen, loop_started;
       int           update_cycles;
       realtime      start_time, idle_start, idle_end;
 
@@ -1173,6 +1271,14 @@ module santolina_tb;
       updates = read_updates({dir, "/updates.txt"});
       if (stimulus.size() == 0 || updates.size() == 0) abort($sformatf("%s holds no stream or updates", dir));
       watchdog_limit = 3 * stimulus.size() + 40000;
+
+      // Receive gaps, one an update at most
+      if (file_exists({dir, "/gaps.txt"})) begin
+        gap_list = read_numbers({dir, "/gaps.txt"}, 2);
+        for (int i = 0; i + 1 < gap_list.size(); i += 2) gap_word[gap_list[i]] = gap_list[i+1];
+        watchdog_limit += 2 * PARK_CYCLES * gap_word.num();
+      end
+      loop_started = test_name == "loop_commit";
 
       bench_init();
 
@@ -1195,30 +1301,49 @@ module santolina_tb;
       update_cycles = 0;
       foreach (updates[u]) begin
         bands = updates[u].bands_m1 + 1;
-        if (u > 0) begin
-          if (updates[u].matrix != matrix_loaded) begin
-            load_matrix_file(dir, updates[u].matrix);
-            matrix_loaded = updates[u].matrix;
-          end
+        if (gap_word.exists(u)) stimulus_hold = gap_word[u];
+        if (u > 0 && updates[u].matrix != matrix_loaded) begin
+          load_matrix_file(dir, updates[u].matrix);
+          matrix_loaded = updates[u].matrix;
+        end
+
+        // config_hold wrote the settings of this update during the last solve
+        if (u > 0 && test_name == "config_hold") begin
+          reg_check(CONFIG_ADDR, config_value(updates[u].bands_m1, updates[u].average_log2, updates[u].step),
+                    $sformatf("update %0d: CONFIG written during the last solve", u));
+          reg_check(CTRL_ADDR, RX_EN | (updates[u].commit_en != 0 ? COMMIT_EN : '0),
+                    $sformatf("update %0d: CTRL written during the last solve", u));
+        end else if (u > 0 && !(loop_started && u == 1)) begin
           reg_write(CONFIG_ADDR, config_value(updates[u].bands_m1, updates[u].average_log2, updates[u].step));
           reg_write(CTRL_ADDR, RX_EN | (updates[u].commit_en != 0 ? COMMIT_EN : '0));
         end
 
-        // START timed so that its W handshake falls 48 to 24 words before W0
-        cfg_align();
-        if (verbose)
-          $display("santolina_tb: update %0d ready to start at word %0d, start word %0d", u,
-                   stream_index + 2, updates[u].start_word);
-        if (stream_index + 2 > updates[u].start_word - 40)
-          fail($sformatf("update %0d: stream at word %0d, too late to start for word %0d",
-                         u, stream_index + 2, updates[u].start_word));
-        while (stream_index + 2 < updates[u].start_word - 46) cfg_wait(1);
-        if (updates[u].commit_en != 0) sb_hold();
-        reg_write(CMD_ADDR, START);
-        start_time = last_w_time;
-        if (last_w_index < updates[u].start_word - 48 || last_w_index > updates[u].start_word - 24)
-          fail($sformatf("update %0d: START taken at word %0d, outside %0d to %0d", u, last_w_index,
-                         updates[u].start_word - 48, updates[u].start_word - 24));
+        if (loop_started && u == 1) begin
+          if (updates[u].commit_en != 0) sb_hold();
+        end else begin
+          // START timed so that its W handshake falls 48 to 24 words before W0
+          cfg_align();
+          if (verbose)
+            $display("santolina_tb: update %0d ready to start at word %0d, start word %0d", u,
+                     stream_index + 2, updates[u].start_word);
+          if (stream_index + 2 > updates[u].start_word - 40)
+            fail($sformatf("update %0d: stream at word %0d, too late to start for word %0d",
+                           u, stream_index + 2, updates[u].start_word));
+          while (stream_index + 2 < updates[u].start_word - 46) cfg_wait(1);
+          if (updates[u].commit_en != 0) sb_hold();
+          reg_write(CMD_ADDR, START);
+          start_time = last_w_time;
+          if (last_w_index < updates[u].start_word - 48 || last_w_index > updates[u].start_word - 24)
+            fail($sformatf("update %0d: START taken at word %0d, outside %0d to %0d", u, last_w_index,
+                           updates[u].start_word - 48, updates[u].start_word - 24));
+        end
+
+        if (test_name == "rx_gap" && gap_word.exists(u)) park_and_resume(u, gap_word[u], updates[u]);
+        if (test_name == "config_hold") hold_settings(u, updates, gap_word);
+        if (loop_started && u == 0) begin
+          wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update 0 does not start");
+          reg_write(CTRL_ADDR, RX_EN | LOOP | COMMIT_EN);
+        end
 
         wait_update_count(u + 1, update_cycles_max(updates[u].bands_m1, updates[u].average_log2));
         if (verbose)
@@ -1227,34 +1352,54 @@ module santolina_tb;
                    - 256 * (updates[u].bands_m1 + 1) * (1 << updates[u].average_log2) + 1);
         if (u == 0) update_cycles = int'((last_r_time - start_time) / period_ns + 0.5);
 
+        // Loop mode stops after the update that follows by itself
+        if (loop_started && u == 0) begin
+          wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "no update follows update 0 in loop mode");
+          reg_write(CTRL_ADDR, RX_EN | COMMIT_EN);
+        end
+
         // Taps, then coefficients
-        expect_words = read_hex($sformatf("%s/expect_%0d.hex", dir, u));
-        if (expect_words.size() != 32 + taps)
-          abort($sformatf("expect_%0d.hex holds %0d lines", u, expect_words.size()));
         if (updates[u].commit_en != 0) begin
           settle_taps(t);
         end else begin
           read_taps(t);
         end
-        for (int k = 0; k < taps; k++)
-          if (tap_read_value(t, k) !== expect_words[32+k][31:0])
-            fail($sformatf("update %0d: TAP_%0d reads 0x%08h, expected 0x%08h", u, k,
-                           tap_read_value(t, k), expect_words[32+k][31:0]));
-        for (int j = 0; j < 32; j++) begin
-          read_coefficient(j, entry);
-          if (entry !== expect_words[j])
-            fail($sformatf("update %0d: coefficient %0d is 0x%016h, expected 0x%016h", u, j, entry,
-                           expect_words[j]));
-          else if (j >= bands && entry != '0)
-            fail($sformatf("update %0d: coefficient %0d of %0d bands not zero", u, j, bands));
+        for (int j = 0; j < 32; j++) read_coefficient(j, coefs[j]);
+
+        if (loop_started && u == 1) begin
+          check_loop_start(dir, coefs, t);
+        end else begin
+          expect_words = read_hex($sformatf("%s/expect_%0d.hex", dir, u));
+          if (expect_words.size() != 32 + taps)
+            abort($sformatf("expect_%0d.hex holds %0d lines", u, expect_words.size()));
+          for (int k = 0; k < taps; k++)
+            if (tap_read_value(t, k) !== expect_words[32+k][31:0])
+              fail($sformatf("update %0d: TAP_%0d reads 0x%08h, expected 0x%08h", u, k,
+                             tap_read_value(t, k), expect_words[32+k][31:0]));
+          for (int j = 0; j < 32; j++) begin
+            if (coefs[j] !== expect_words[j])
+              fail($sformatf("update %0d: coefficient %0d is 0x%016h, expected 0x%016h", u, j, coefs[j],
+                             expect_words[j]));
+            else if (j >= bands && coefs[j] != '0)
+              fail($sformatf("update %0d: coefficient %0d of %0d bands not zero", u, j, bands));
+          end
+        end
+        if (loop_started && u == 0) begin
+          if (last_old_word < 0 || first_new_word < 0)
+            fail("update 0: the tap switch is not visible in the output words");
+          loop_switch_word = last_old_word + 1;
+          $display("santolina_tb: update 0 taps first seen between output words %0d and %0d",
+                   last_old_word + 1, first_new_word);
         end
         if (bands < 32 && full_set_seen)
           $display("santolina_tb: update %0d, bands %0d to 31 read zero after a 32-band update", u, bands);
         if (bands == 32) full_set_seen = 1'b1;
         read_count(SET_COUNT_ADDR, count);
         if (count != u + 1) fail($sformatf("update %0d: SET_COUNT %0d, expected %0d", u, count, u + 1));
-        read_status(data);
-        if (data != STATUS_SET_VALID) fail($sformatf("update %0d: STATUS 0x%08h after the update", u, data));
+        if (!(loop_started && u == 0)) begin
+          read_status(data);
+          if (data != STATUS_SET_VALID) fail($sformatf("update %0d: STATUS 0x%08h after the update", u, data));
+        end
       end
 
       // Rest of the stream
@@ -1262,6 +1407,7 @@ module santolina_tb;
       core_wait(2 * LATENCY);
       if (file_words_out != longint'(stimulus.size()))
         fail($sformatf("%0d of %0d stream words came out", file_words_out, stimulus.size()));
+      reg_check(UPDATE_COUNT_ADDR, 32'(updates.size()), "UPDATE_COUNT at the end of the stream");
 
       if (test_name == "saturation") begin
         $display("santolina_tb: FIR outputs at the rails: %0d high, %0d low", clamp_high, clamp_low);
@@ -1286,6 +1432,118 @@ module santolina_tb;
         $display("FIGURE traffic_start_ns %0.3f", file_first_time);
         $display("FIGURE idle_start_ns %0.3f", idle_start);
         $display("FIGURE idle_end_ns %0.3f", idle_end);
+      end
+    endtask
+
+    // ==========================================================================
+    // Case actions: rx_gap, config_hold, loop_commit
+    // ==========================================================================
+
+    // The stream stops at the gap word and the last words reach the capture
+    // before receive is disabled, so the output word index equals the stream
+    // index. The stream resumes RESUME_DELAY cycles after RX_EN is set again.
+    task park_and_resume(int u, int gap, update_t update);
+      logic [31:0] status, ctrl_bits;
+
+      ctrl_bits = update.commit_en != 0 ? COMMIT_EN : '0;
+      while (stimulus_next < gap) core_wait(1);
+      core_wait(PAUSE_SETTLE);
+      read_status(status);
+      if ((status & STATUS_UPDATE) == '0)
+        fail($sformatf("update %0d: STATUS 0x%08h at the receive gap, the update is not capturing", u, status));
+      rx_set(1'b0, ctrl_bits);
+
+      // Parked, then a START that is dropped
+      expect_parked(PARK_CYCLES, u, $sformatf("update %0d, receive disabled", u));
+      reg_write(CMD_ADDR, START);
+      expect_parked(200, u, $sformatf("update %0d, START while parked", u));
+      reg_check(SET_COUNT_ADDR, 32'(u), $sformatf("update %0d: SET_COUNT while parked", u));
+
+      rx_set(1'b1, ctrl_bits);
+      core_wait(RESUME_DELAY);
+      stimulus_hold = 32'h7FFF_FFFF;
+      reg_check(UPDATE_COUNT_ADDR, 32'(u), $sformatf("update %0d: UPDATE_COUNT after the resume", u));
+    endtask
+
+    function logic [31:0] other_config(update_t update);
+      return config_value((update.bands_m1 + 13) % 32, (update.average_log2 + 3) % 8, (update.step + 7) % 16);
+    endfunction
+
+    // CONFIG and COMMIT_EN change during the capture, and the next settings
+    // are written during the solve. The last update sees a cfg reset in its
+    // solve instead, with the stream held from its last block on.
+    task hold_settings(int u, update_list_t updates, int gap_word [int]);
+      logic [31:0] status;
+      update_t     next;
+
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, $sformatf("update %0d does not start", u));
+      reg_write(CONFIG_ADDR, other_config(updates[u]));
+      reg_write(CTRL_ADDR, RX_EN);
+      read_status(status);
+      if ((status & STATUS_UPDATE) == '0)
+        fail($sformatf("update %0d: capture over before the CONFIG and CTRL writes were answered", u));
+
+      wait_status(STATUS_SOLVE, STATUS_SOLVE,
+                  update_cycles_max(updates[u].bands_m1, updates[u].average_log2),
+                  $sformatf("update %0d: solve does not start", u));
+      if (u + 1 < updates.size()) begin
+        next = updates[u+1];
+        reg_write(CONFIG_ADDR, config_value(next.bands_m1, next.average_log2, next.step));
+        reg_write(CTRL_ADDR, RX_EN | (next.commit_en != 0 ? COMMIT_EN : '0));
+        read_status(status);
+        if ((status & STATUS_SOLVE) == '0)
+          fail($sformatf("update %0d: solve over before the CONFIG and CTRL writes were answered", u));
+        return;
+      end
+
+      if (!gap_word.exists(u) || stimulus_next != gap_word[u])
+        fail($sformatf("update %0d: stream not held at its last block for the cfg reset", u));
+      sb_drop_ok = 1'b1;
+      cfg_align();
+      rst_cfg_n  = 1'b0;
+      rx_enabled = 1'b0;
+      core_wait(CFG_SETTLE);
+      sb_must_drop = 1'b1;
+      cfg_wait(8);
+      cfg_align();
+      rst_cfg_n = 1'b1;
+      read_status(status);
+      if ((status & STATUS_SOLVE) == '0)
+        fail($sformatf("update %0d: solve over before the cfg reset ended", u));
+      wait_update_count(u + 1, 2000);
+      reg_check(CTRL_ADDR, '0, $sformatf("update %0d: CTRL after the cfg reset in the solve", u));
+      rx_set(1'b1, '0);
+      core_wait(RESUME_DELAY);
+      stimulus_hold = 32'h7FFF_FFFF;
+    endtask
+
+    // The update that loop mode starts after update 0 must take its first
+    // block from output words formed with the committed taps. Its results are
+    // given for every candidate start word; the match must lie at or after
+    // the first 64-word boundary past the last old-tap word.
+    task check_loop_start(string dir, logic [63:0] coefs [32], tapset_t t);
+      int_list_t  starts;
+      hex_words_t expect_words;
+      int         matched, earliest;
+
+      starts   = read_numbers({dir, "/starts_1.txt"}, 1);
+      earliest = (loop_switch_word + 63) / 64 * 64;
+      matched  = -1;
+      foreach (starts[i]) begin
+        expect_words = read_hex($sformatf("%s/expect_1_%0d.hex", dir, starts[i]));
+        if (expect_words.size() != 32 + taps)
+          abort($sformatf("expect_1_%0d.hex holds %0d lines", starts[i], expect_words.size()));
+        if (result_mismatches(expect_words, coefs, t) == 0) matched = starts[i];
+      end
+      if (matched < 0) begin
+        fail($sformatf("update 1: coefficients and taps match no first block at words %0d to %0d filtered with the committed taps (coefficient 0 is 0x%016h, taps 0x%020h)",
+                       starts[0], starts[starts.size()-1], coefs[0], t));
+      end else if (matched < earliest) begin
+        fail($sformatf("update 1: first block at word %0d, before word %0d where the committed taps apply",
+                       matched, earliest));
+      end else begin
+        $display("santolina_tb: update 1 first block at word %0d, committed taps from word %0d",
+                 matched, loop_switch_word);
       end
     endtask
 
@@ -1567,28 +1825,62 @@ module santolina_tb;
       if (t == t_before) fail("taps unchanged by a solve that ran with receive disabled");
       reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT after the solve with receive disabled");
 
-      // Receive disabled during capture: the update is abandoned
+      // Receive disabled during capture: the update parks, a START is
+      // dropped, and RX_EN set again resumes it to its commit
       rx_set(1'b1, COMMIT_EN);
       core_wait(100);
       t_before = t;
+      sb_hold();
       reg_write(CMD_ADDR, START);
       wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
       core_wait(600);
       rx_set(1'b0, COMMIT_EN);
-      wait_status(STATUS_UPDATE | STATUS_SOLVE, '0, 200, "update not abandoned");
-      core_wait(2500);
-      reg_check(UPDATE_COUNT_ADDR, 32'd1, "UPDATE_COUNT after an abandoned update");
-      reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT after an abandoned update");
-      check_taps(t_before, "taps after an abandoned update");
-
-      // A new update needs a new start
-      rx_set(1'b1, COMMIT_EN);
-      expect_no_update(700, 1, "receive enabled after an abandoned update");
-      sb_hold();
+      expect_parked(PARK_CYCLES, 1, "receive disabled in the capture");
       reg_write(CMD_ADDR, START);
+      expect_parked(300, 1, "START while parked");
+      reg_check(SET_COUNT_ADDR, 32'd1, "SET_COUNT while parked");
+      check_taps(t_before, "taps while parked");
+      rx_set(1'b1, COMMIT_EN);
       wait_update_count(2, update_cycles_max(7, 0));
       settle_taps(t);
-      reg_check(SET_COUNT_ADDR, 32'd2, "SET_COUNT after the restarted update");
+      if (t == t_before) fail("taps unchanged by the resumed update");
+      reg_check(SET_COUNT_ADDR, 32'd2, "SET_COUNT after the resumed update");
+      expect_no_update(1000, 2, "after the resumed update, START while parked");
+
+      // A cfg reset parks the update like any receive disable
+      core_wait(100);
+      t_before = t;
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
+      core_wait(400);
+      sb_drop_ok = 1'b1;
+      cfg_align();
+      rst_cfg_n  = 1'b0;
+      rx_enabled = 1'b0;
+      core_wait(CFG_SETTLE);
+      sb_must_drop = 1'b1;
+      cfg_wait(4);
+      cfg_align();
+      rst_cfg_n = 1'b1;
+      reg_check(CTRL_ADDR, '0, "CTRL after a cfg reset in the capture");
+      expect_parked(1000, 2, "cfg reset in the capture");
+      rx_set(1'b1, COMMIT_EN);
+      wait_update_count(3, update_cycles_max(7, 0));
+      settle_taps(t);
+      if (t == t_before) fail("taps unchanged by the update resumed after a cfg reset");
+      reg_check(SET_COUNT_ADDR, 32'd3, "SET_COUNT after the update resumed after a cfg reset");
+
+      // A core reset ends a parked update
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
+      core_wait(400);
+      rx_set(1'b0, COMMIT_EN);
+      expect_parked(300, 3, "receive disabled before a core reset");
+      core_reset(8);
+      reg_check(UPDATE_COUNT_ADDR, '0, "UPDATE_COUNT after a core reset in a parked update");
+      rx_set(1'b1, COMMIT_EN);
+      expect_no_update(1000, 0, "receive enabled after a core reset ended the parked update");
       core_wait(200);
       bench_finish();
     endtask
@@ -1605,10 +1897,11 @@ module santolina_tb;
       int          straddle_from [$];
       int          straddle_to [$];
       tapset_t     t, t_before;
-      int          set_before, set_after, count, pairs_clean;
+      int          set_before, set_after, count, pairs_clean, overlaps, solves;
+      longint      poll_limit;
       bit          found, known;
 
-      watchdog_limit = 40000;
+      watchdog_limit = 100000;
       bench_init();
 
       // Coefficient window before any set
@@ -1707,10 +2000,29 @@ module santolina_tb;
                pairs_clean, straddle_pair.size());
       if (straddle_pair.size() < 4 || set_pair.num() < 4) fail("too few set changes seen in loop mode");
 
-      // In loop mode the next update starts while the solver still works on
-      // the last set, which must keep the band count it was started with.
+      // Loop mode runs one update at a time, so STATUS never shows a
+      // capture beside a solve
       reg_write(CONFIG_ADDR, config_value(7, 0, 0));
       rx_set(1'b1, LOOP);
+      wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "loop update does not start");
+      read_count(SET_COUNT_ADDR, set_before);
+      overlaps   = 0;
+      solves     = 0;
+      poll_limit = cycle + 4 * longint'(update_cycles_max(7, 0));
+      do begin
+        read_status(status);
+        if ((status & (STATUS_UPDATE | STATUS_SOLVE)) == (STATUS_UPDATE | STATUS_SOLVE)) overlaps++;
+        if ((status & (STATUS_UPDATE | STATUS_SOLVE)) == STATUS_SOLVE) solves++;
+        read_count(SET_COUNT_ADDR, set_after);
+        if (cycle > poll_limit) abort("8-band loop updates do not end");
+      end while (set_after < set_before + 3);
+      $display("santolina_tb: loop mode, %0d STATUS reads with a solve alone, %0d with a capture beside it",
+               solves, overlaps);
+      if (overlaps != 0)
+        fail($sformatf("loop mode: %0d STATUS reads show the next update capturing during a solve", overlaps));
+      if (solves == 0) fail("loop mode: no STATUS read shows a solve alone");
+
+      // A CONFIG write in a loop update applies from the next update
       wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "loop update does not start");
       read_count(SET_COUNT_ADDR, set_before);
       reg_write(CONFIG_ADDR, config_value(0, 0, 0));
@@ -1731,7 +2043,7 @@ module santolina_tb;
       wait_status(STATUS_UPDATE | STATUS_SOLVE, '0, 2000, "loop mode does not stop");
       read_count(SET_COUNT_ADDR, count);
       if (count != set_after + 1) fail($sformatf("SET_COUNT %0d after the loop, expected %0d", count, set_after + 1));
-      check_zero_bands(1, "1-band update started at a swap");
+      check_zero_bands(1, "1-band update that followed in loop mode");
 
       // START during an update is dropped, and a matrix write during the solve
       // waits for its end: the solve sees the zero rows throughout.
@@ -1755,6 +2067,179 @@ module santolina_tb;
       if (t != t_before) fail("taps changed: the matrix write did not wait for the solve");
       reg_check(MATRIX_ADDR + 12'(4 * 11), 32'h7FFF_7FFF, "MATRIX_11 after the solve");
       expect_no_update(1200, set_before + 1, "after a START during an update");
+
+      // START during a solve is dropped
+      reg_write(CTRL_ADDR, RX_EN);
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(11, 0), "solve does not start");
+      reg_write(CMD_ADDR, START);
+      read_status(status);
+      if ((status & STATUS_SOLVE) == '0) fail("solve over before START was answered");
+      wait_update_count(set_before + 2, 2000);
+      expect_no_update(1200, set_before + 2, "after a START during a solve");
+    endtask
+
+    // ==========================================================================
+    // solve_access
+    // ==========================================================================
+
+    // Taps that the solver forms from a coefficient set and matrix_image
+    function tapset_t solved_taps(tapset_t old, logic [63:0] coefs [32], int step);
+      tapset_t result;
+      longint  acc, delta, entry, part, value;
+      result = old;
+      for (int r = 0; r < 2 * taps; r++) begin
+        acc = 0;
+        for (int j = 0; j < 64; j++) begin
+          entry = longint'($signed(matrix_image[32*r + j/2][16*(j%2) +: 16]));
+          part  = longint'($signed(coefs[j/2][32*(j%2) +: 32]));
+          acc  += entry * part;
+        end
+        delta = (acc + (64'sd1 <<< (33 + step))) >>> (34 + step);
+        value = longint'($signed(old[10*r +: 10])) + delta;
+        if (value > 511) value = 511;
+        if (value < -512) value = -512;
+        result[10*r +: 10] = value[9:0];
+      end
+      return result;
+    endfunction
+
+    // Matrix access time in clk_core cycles, from the address handshake to
+    // the response handshake
+    task timed_matrix_read(int i, output logic [31:0] data, output int wait_cycles);
+      reg_read(MATRIX_ADDR + 12'(4 * i), data);
+      wait_cycles = int'((last_r_time - last_ar_time) / period_ns + 0.5);
+    endtask
+
+    task timed_matrix_write(int i, logic [31:0] data, output int wait_cycles);
+      reg_write(MATRIX_ADDR + 12'(4 * i), data);
+      wait_cycles = int'((last_b_time - last_w_time) / period_ns + 0.5);
+    endtask
+
+    task check_matrix_wait(int wait_cycles, int idle_cycles, string what);
+      logic [31:0] status;
+      read_status(status);
+      $display("santolina_tb: %s answered after %0d clk_core cycles, %0d when idle", what, wait_cycles,
+               idle_cycles);
+      if (wait_cycles > idle_cycles + MATRIX_WAIT)
+        fail($sformatf("%s took %0d clk_core cycles, more than %0d plus the %0d of an idle access",
+                       what, wait_cycles, MATRIX_WAIT, idle_cycles));
+      if ((status & STATUS_SOLVE) != '0)
+        fail($sformatf("%s answered while the solve still runs", what));
+    endtask
+
+    task read_coefficient_set(output logic [63:0] coefs [32]);
+      for (int j = 0; j < 32; j++) read_coefficient(j, coefs[j]);
+    endtask
+
+    task test_solve_access();
+      localparam int STEP = 4;
+      logic [31:0] data, status, written;
+      logic [63:0] entry;
+      logic [63:0] last_set [32];
+      logic [63:0] coefs [32];
+      tapset_t     t, t_before, expected, other;
+      int          idle_read, idle_write, wait_cycles, word;
+
+      watchdog_limit = cycle + 80000;
+      bench_init();
+      stream_density = 95;
+      stream_mode    = STREAM_RANDOM;
+      for (int i = 0; i < 256; i++) begin
+        matrix_image[i] = bench_rand();
+        reg_write(MATRIX_ADDR + 12'(4 * i), matrix_image[i]);
+      end
+      reg_write(CONFIG_ADDR, config_value(31, 0, STEP));
+      rx_set(1'b1, COMMIT_EN);
+      t = random_taps(100);
+      write_shadow(t);
+      commit_taps(t);
+
+      // Matrix access time with the solver idle
+      idle_read  = 0;
+      idle_write = 0;
+      for (int i = 0; i < 4; i++) begin
+        word = 37 * i + 5;
+        timed_matrix_read(word, data, wait_cycles);
+        if (data !== matrix_image[word])
+          fail($sformatf("MATRIX_%0d reads 0x%08h, expected 0x%08h", word, data, matrix_image[word]));
+        if (wait_cycles > idle_read) idle_read = wait_cycles;
+        timed_matrix_write(word, matrix_image[word], wait_cycles);
+        if (wait_cycles > idle_write) idle_write = wait_cycles;
+      end
+
+      // First update: the set that readback returns during the next solve
+      t_before = t;
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_update_count(1, update_cycles_max(31, 0));
+      settle_taps(t);
+      read_coefficient_set(last_set);
+      expected = solved_taps(t_before, last_set, STEP);
+      if (t !== expected)
+        fail($sformatf("update 1: taps 0x%020h, the coefficients read back give 0x%020h", t, expected));
+
+      // Second update: a matrix write in its solve, to band 31 of row 0,
+      // which the solver reads last
+      t_before = t;
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(31, 0), "solve of update 2 does not start");
+      written = {~matrix_image[31][31:16], ~matrix_image[31][15:0]};
+      timed_matrix_write(31, written, wait_cycles);
+      check_matrix_wait(wait_cycles, idle_write, "MATRIX_31 write in a solve");
+      wait_update_count(2, 2000);
+      settle_taps(t);
+      read_coefficient_set(coefs);
+      expected = solved_taps(t_before, coefs, STEP);
+      matrix_image[31] = written;
+      other = solved_taps(t_before, coefs, STEP);
+      if (t !== expected)
+        fail($sformatf("update 2: taps 0x%020h, the matrix before the write gives 0x%020h (after it 0x%020h)",
+                       t, expected, other));
+      if (other === expected) fail("update 2: the MATRIX_31 write does not change the taps, so the check above proves nothing");
+      reg_check(MATRIX_ADDR + 12'(4 * 31), written, "MATRIX_31 after the solve");
+
+      // Third update: a matrix read in its solve
+      t_before = t;
+      sb_hold();
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(31, 0), "solve of update 3 does not start");
+      word = 32 * (2 * taps - 1) + 17;
+      timed_matrix_read(word, data, wait_cycles);
+      if (data !== matrix_image[word])
+        fail($sformatf("MATRIX_%0d read in a solve is 0x%08h, expected 0x%08h", word, data, matrix_image[word]));
+      check_matrix_wait(wait_cycles, idle_read, $sformatf("MATRIX_%0d read in a solve", word));
+      wait_update_count(3, 2000);
+      settle_taps(t);
+      read_coefficient_set(last_set);
+      expected = solved_taps(t_before, last_set, STEP);
+      if (t !== expected)
+        fail($sformatf("update 3: taps 0x%020h, the coefficients read back give 0x%020h", t, expected));
+
+      // Fourth update: a coefficient read in its solve waits for the solve's
+      // end, like a matrix access, and returns the set that the solve wrote
+      reg_write(CTRL_ADDR, RX_EN);
+      reg_write(CMD_ADDR, START);
+      wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(31, 0), "solve of update 4 does not start");
+      reg_read(COEF_ADDR + 12'(8 * 21), data);
+      wait_cycles = int'((last_r_time - last_ar_time) / period_ns + 0.5);
+      read_status(status);
+      entry[31:0] = data;
+      reg_read(COEF_ADDR + 12'(8 * 21 + 4), data);
+      entry[63:32] = data;
+      wait_update_count(4, 2000);
+      read_coefficient_set(coefs);
+      $display("santolina_tb: COEF_RE_21 read in a solve answered after %0d clk_core cycles, STATUS 0x%08h after it",
+               wait_cycles, status);
+      check_matrix_wait(wait_cycles, idle_read, "COEF_RE_21 read in a solve");
+      if ((status & STATUS_SOLVE) != '0)
+        fail($sformatf("COEF_RE_21 read in a solve answered before the solve ended, STATUS 0x%08h", status));
+      if (entry !== coefs[21])
+        fail($sformatf("coefficient 21 read in a solve is 0x%016h, the set of this solve holds 0x%016h (the set before 0x%016h)",
+                       entry, coefs[21], last_set[21]));
+      if (coefs[21] === last_set[21]) fail("update 4: coefficient 21 is unchanged, so the check above proves nothing");
+      reg_check(SET_COUNT_ADDR, 32'd4, "SET_COUNT after four updates");
       bench_finish();
     endtask
 
@@ -2012,14 +2497,19 @@ module santolina_tb;
     wait (clocks_on);
     runs = new;
     case (test_name)
-      "workload", "multiblock", "bands1", "saturation": begin
+      "workload", "multiblock", "bands1", "saturation", "rx_gap", "loop_commit", "config_hold": begin
         runs.test_case_run();
         runs.bench_finish();
       end
       "reset_core": runs.test_reset_core();
       "reset_cfg":  runs.test_reset_cfg();
       "rx_toggle":  runs.test_rx_toggle();
-      "memories":   runs.test_memories();
+      // The run count is limited, so the memory access checks in a solve
+      // follow the memories run after a reset of their own.
+      "memories": begin
+        runs.test_memories();
+        runs.test_solve_access();
+      end
       "axi_errors": runs.test_axi_errors();
       default:      abort($sformatf("unknown test %s", test_name));
     endcase
