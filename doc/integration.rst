@@ -39,8 +39,13 @@ the macro on M8 and above only where its own grid allows.
 
 clk_cfg must be clk_core divided by two in the chip's clock controller,
 with rising edges aligned at the macro pins. The macro times the two as
-synchronous, so the controller must keep their skew at the pins within the
-clock uncertainty of 30 ps. The insertion delay inside the macro is planned
+synchronous, with 50 ps of skew between the pins allowed on every transfer
+between them, on top of the 30 ps setup and 8 ps hold uncertainty. The
+chip's clock tree must keep the skew between the clk_core and clk_cfg pins
+of each macro within 50 ps at every corner. The two clocks reach the pins
+over separate routes, and the macro's Liberty model cannot show the
+register-to-register transfers inside it, so this limit is the only place
+where the chip's timing sees them. The insertion delay inside the macro is planned
 under 300 ps, and the chip's clock tree should balance the macro's clock
 pins against the registers that drive and take its samples.
 

@@ -43,6 +43,15 @@ create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The chip routes the two clocks to the pins separately, and the integration
+# notes allow them 50 ps of skew there. Transfers between the clocks carry
+# that allowance on top of the tree's own uncertainty.
+set pin_skew 50
+foreach {launch capture} {clk_core clk_cfg clk_cfg clk_core} {
+    set_clock_uncertainty -setup [expr {30 + $pin_skew}] -from $launch -to $capture
+    set_clock_uncertainty -hold  [expr {8 + $pin_skew}]  -from $launch -to $capture
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
