@@ -103,11 +103,15 @@ proc track_bottom {inst y_top} {
 # of the master, so MY turns them east.
 set top [$core yMax]
 set stats0_y [track_bottom $stats0 $top]
+
+# The statistics sets stand one halo apart. Abutted, a wire on the lower
+# set's top M4 pin came closer to the upper set than M4 spacing allows.
+set stats1_top [expr {$stats0_y - [um $::env(MACRO_ROWS_HALO_Y)]}]
 set placements [list \
     $matrix  $matrix_x  [track_bottom $matrix $top]  MY \
     $coef    $coef_x    [track_bottom $coef $top]    R0 \
     $stats0  $stats_x   $stats0_y                    MY \
-    $stats1  $stats_x   [track_bottom $stats1 $stats0_y] MY \
+    $stats1  $stats_x   [track_bottom $stats1 $stats1_top] MY \
     $buffer0 $buffer0_x [track_bottom $buffer0 $top] MY \
     $buffer1 $buffer1_x [track_bottom $buffer1 $top] R0]
 

@@ -20,6 +20,7 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 MACRO_SPACING_UM = 14.0
+STACK_GAP_UM = 1.08
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = ("M1", "M7")
 SUPPLY_LAYERS = ("M8", "M9")
@@ -201,16 +202,21 @@ def check_macros(report, block, halo_um):
         report.check(on_grid or box.xMax() >= core.xMax() - site,
                      f"{label}: on the site grid, or against the east edge")
 
-    # North row: flush with the core's top, or stacked right under a macro
-    # that is. A macro may stand less than one M4 track pitch below the
-    # edge, where that puts its M4 pins on the tracks; no row fits there.
+    # North row: flush with the core's top, or stacked one halo under a
+    # macro that is. A macro may stand less than one M4 track pitch lower,
+    # where that puts its M4 pins on the tracks; no row fits there.
     m4_pitch = round(0.048 * dbu)
+    stack_gap = round(STACK_GAP_UM * dbu)
+
+    def stacked_under(upper, lower):
+        gap = upper.yMin() - lower.yMax()
+        return upper.xMin() == lower.xMin() and stack_gap <= gap < stack_gap + m4_pitch
+
     for label, inst, side in macros:
         box = boxes[label]
         flush = 0 <= core.yMax() - box.yMax() < m4_pitch
-        stacked = any(other != label and boxes[other].yMin() == box.yMax()
+        stacked = any(other != label and stacked_under(boxes[other], box)
                       and 0 <= core.yMax() - boxes[other].yMax() < m4_pitch
-                      and boxes[other].xMin() == box.xMin()
                       for other in boxes)
         report.check(flush or stacked, f"{label}: top {box.yMax() / dbu:.3f} um, "
                      f"{'flush with the north edge' if flush else 'stacked under a flush macro' if stacked else 'off the north edge'}")
@@ -219,8 +225,8 @@ def check_macros(report, block, halo_um):
     labels = [label for label, _, _ in macros]
     for west, east in zip(labels, labels[1:]):
         a, b = boxes[west], boxes[east]
-        if a.xMin() == b.xMin() and (a.yMin() == b.yMax() or a.yMax() == b.yMin()):
-            report.check(True, f"{west} and {east} stacked, abutting")
+        if stacked_under(a, b) or stacked_under(b, a):
+            report.check(True, f"{west} and {east} stacked, {STACK_GAP_UM} um apart")
             continue
         gap = b.xMin() - a.xMax()
         report.check(gap >= spacing, f"{west} to {east}: {gap / dbu:.3f} um apart, west to east")
