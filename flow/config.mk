@@ -27,9 +27,9 @@ export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(FLOW_HOME)/platforms/asap7/li
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-# LVT comes first, so flops and clock buffers are LVT. RVT is there for
-# non-critical logic. SLVT only for the paths that need it (at most 35% of
-# the cells).
+# LVT comes first, so flops are LVT. RVT is there for non-critical logic.
+# SLVT serves the paths that need it and the clock tree (at most 35% of the
+# cells).
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # The platform's default corner is the fast one: synthesis maps at SS.
@@ -70,8 +70,9 @@ export ABC_AREA              = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Inferred clock gates: cell, enable, clock, gated clock and test enable
-# pins. Banks of fewer flops than the minimum keep a mux.
-export SYNTH_CLOCK_GATE            = ICGx1_ASAP7_75t_L ENA CLK GCLK SE
+# pins. Banks of fewer flops than the minimum keep a mux. The gates are
+# SLVT, as the tree's buffers are, to keep insertion delay down.
+export SYNTH_CLOCK_GATE            = ICGx1_ASAP7_75t_SL ENA CLK GCLK SE
 export SYNTH_CLOCK_GATE_MIN_FLOPS  = 4
 
 # ----------------------------------------------------------------------------
@@ -134,9 +135,12 @@ export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/report_place.tcl
 # constraints under a variable of their own.
 export SANTOLINA_SDC = $(ROOT)/flow/santolina.sdc
 
-# One strong LVT buffer for every level. Smaller buffers made a deeper tree
-# with about 400 ps of insertion.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# One strong SLVT buffer for every level and a stronger root. Smaller
+# buffers made a deeper tree with about 400 ps of insertion, and LVT ones
+# about 357 ps against 306 ps in SLVT after the tree (runs, record 07).
+# The flags repeat the flow's own, because CTS_ARGS replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 
 # Unit and SRAM gates onto the trunk, clock wires estimated on M5
 export PRE_CTS_TCL = $(ROOT)/flow/cts_setup.tcl

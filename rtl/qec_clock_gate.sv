@@ -9,7 +9,7 @@ module qec_clock_gate (
   output logic gated_clock
 );
 
-  ICGx2_ASAP7_75t_L u_cell (
+  ICGx2_ASAP7_75t_SL u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
