@@ -118,3 +118,74 @@ cover.
        over 0.53, on the row and site grid (plan, section 12.1).
      - Utilization of the first placement run and the floorplan check in
        CI.
+
+3. Second Review
+================
+
+A second review of the plan gave the cases below. Each was tested on the
+design as it then stood; the first two failed and were fixed, the third
+was fixed in the constraints, and the last two held.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Receive is disabled in the sixth sweep of an update with averaging
+       3 and 32 bands. The update was abandoned, so a = 7 needs 1.05 ms of
+       unbroken reception, which 0.5 ms TDD receive slots never give, and
+       the taps never update.
+     - high
+     - A disable parks the update. Completed blocks are still integrated
+       and written, the block being captured is discarded, and on
+       re-enable the update resumes at that band with a block from the next
+       64-word boundary (plan, section 10.4).
+     - Bench runs rx_gap (two receive gaps in averaged updates, compared
+       with the reference model) and rx_toggle (parking, a dropped START,
+       a cfg reset while parked, a core reset ending a parked update).
+   * - R12
+     - In loop mode the next update was captured while the solver still
+       worked on the last one, so with a full step it measured the error
+       that the pending commit removes and corrected it twice.
+     - high
+     - Updates run one at a time. The next start waits for the end of the
+       update, and its first block holds only words filtered with the
+       committed taps (plan, section 7).
+     - Bench runs loop_commit (two loop updates with a full step, compared
+       with the reference model) and memories (no capture beside a solve,
+       START during a solve dropped).
+   * - R13
+     - The two clock pins are reached over separate routes on the chip, so
+       a transfer between clk_cfg and clk_core that closes with zero hold
+       slack inside the macro fails by the skew between the pins, which
+       the macro's Liberty model cannot show.
+     - medium
+     - Every transfer between the clocks carries 50 ps of pin skew on top
+       of the uncertainty, in setup and hold, and the integration notes give
+       50 ps as the chip's limit (plan, section 10.1).
+     - Timing sign-off in func and shift mode at every corner.
+   * - R14
+     - An AXI read of the matrix or the coefficients arrives in the middle
+       of the solver's multiply, with no rule for who gets the memory.
+     - medium
+     - Already in the design. The solver has priority for the whole solve
+       and the access waits for its end, at most 300 clk_core cycles. The
+       interface specification now states the wait and the coefficient
+       read's outcome (interface, sections 3 and 5).
+     - Bench run solve_access (matrix write, matrix read and coefficient
+       read in a solve, with their waits).
+   * - R15
+     - The band count or the step is written between a measurement and its
+       solve, or a cfg reset arrives during the multiply, so the solve mixes
+       old and new settings.
+     - medium
+     - Already in the design. B, a, s and COMMIT_EN are taken when an
+       update starts and held to its end (plan, section 7).
+     - Bench run config_hold (CONFIG and COMMIT_EN writes during the
+       capture and the solve, and a cfg reset alone during a solve,
+       compared with the reference model).
