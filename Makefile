@@ -235,6 +235,27 @@ signoff: $(RESULTS)/6_final.gds
 	! grep -q '^FAIL' $(VERDICTS)
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC of the
+# final database, in build/views. Each Liberty corner has a session of its
+# own.
+
+VIEWS = $(ROOT)/build/views
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in ss ff; do \
+	    VIEW_CORNER=$$corner VIEW_RESULTS=$(RESULTS) VIEW_DIR=$(VIEWS) VIEW_SDC=$(ROOT)/flow/santolina.sdc \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/views.tcl \
+	        > $(VIEWS)/views_$$corner.log 2>&1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/santolina.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/santolina.spef
+	ls -l $(VIEWS)
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
