@@ -210,6 +210,10 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 REPORTS  = $(WORK)/reports/asap7/santolina/base
 VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
 
+# RECORD=--record writes the run's figures to runs/signoff.csv, after a
+# change that moves them.
+RECORD ?=
+
 define run_check
 if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "FAIL  $(1)" >> $(VERDICTS); fi
 endef
@@ -218,7 +222,7 @@ endef
 signoff: $(RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(VERDICTS)
-	$(call run_check,signoff,$(SIGNOFF) --out $(SIGNOFF_OUT)/full)
+	$(call run_check,signoff,$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/full)
 	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(RESULTS)/6_final.v \
 	    --chains $(REPORTS)/3_scan_chains.rpt --work $(ROOT)/build/checks/scan_flush)
 	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(RESULTS)/6_final.v)

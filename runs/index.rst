@@ -24,4 +24,10 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         design                                                                                overflow 0
    06   First sign-off      f1fe3b9 sign-off      +63.0       0         +2.9 ps at FF  1+101  timing, gatesim, equiv,
                                                                                               lvs, ir pass; 101 DRC
+   07   Grid ladder and     b198497 clock tree    -4.8        -4.8      -90.5 ps at    0 in   clk_core insertion 305.6
+        clock tree trials   (RTL)   (trials)                        FF, before     3        ps (357 before), grid
+                                                                    route repair   windows  clean but stock classes
+   08   Second review       94f6296 RTL           n/a         n/a       n/a            n/a    12 runs pass, 100% lines
+        cases                                                                                 and branches, 28 of 30
+                                                                                              mutants
    ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================
