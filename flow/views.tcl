@@ -10,8 +10,8 @@ set out     $::env(VIEW_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 switch -- $corner {
-    ss { set pattern _SS_nldm_*.lib* }
-    ff { set pattern _FF_nldm_*.lib* }
+    ss { set code SS }
+    ff { set code FF }
     default { error "views.tcl: unknown corner '$corner' (ss or ff)" }
 }
 
@@ -19,12 +19,12 @@ switch -- $corner {
 # Libraries and design
 # ----------------------------------------------------------------------------
 
-foreach vt {L R SL} {
-    set flavour [dict get {L LVT R RVT SL SLVT} $vt]
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_${flavour}$pattern] {
-        if {![string match *FAKE* $lib]} {
-            read_liberty $lib
-        }
+# The platform's own library files for each threshold voltage
+foreach flavour {LVT RVT SLVT} {
+    foreach name [list AO_${flavour}_${code}_nldm_211120.lib.gz INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
+                      OA_${flavour}_${code}_nldm_211120.lib.gz SIMPLE_${flavour}_${code}_nldm_211120.lib.gz \
+                      SEQ_${flavour}_${code}_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$name
     }
 }
 foreach sram {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32} {
