@@ -11,9 +11,8 @@ edge facing the decimator and the sample output on the east edge facing
 the channelizer. The macro is never rotated, because its pin edges follow
 the data flow, and it may be mirrored only together with its neighbours.
 
-The views of the hand-off are listed below. The flow builds the GDS, the
-netlist and the SDC, and signoff extracts the SPEF. The LEF abstract and the
-Liberty models are not yet built at this revision.
+The views of the hand-off are listed below. ``make views`` writes them to
+build/views from the final database.
 
 .. table:: Hand-off views
 
@@ -23,11 +22,14 @@ Liberty models are not yet built at this revision.
    GDS              Layout with the six SRAM abstracts as placed
    LEF              Abstract with pins on the die edges and the M8 and
                     M9 supply mesh
-   Liberty          Timing models at SS and FF, each written in a
-                    session with one corner loaded
+   Liberty          Timing models at SS and FF (santolina_ss.lib,
+                    santolina_ff.lib), each written in a session with
+                    one corner loaded and ideal input drivers
    Netlist          Final Verilog netlist with scan
-   SPEF             Parasitics of the final layout
-   SDC              flow/santolina.sdc, func and shift
+   SPEF             Parasitics of the final layout from the flow's
+                    extraction
+   SDC              Func constraints as the timing tools read them,
+                    written from flow/santolina.sdc
    ===============  ==================================================
 
 The die is 173.124 x 116.640 um (plan, section 12.4). The supply pins VDD
@@ -45,9 +47,11 @@ chip's clock tree must keep the skew between the clk_core and clk_cfg pins
 of each macro within 50 ps at every corner. The two clocks reach the pins
 over separate routes, and the macro's Liberty model cannot show the
 register-to-register transfers inside it, so this limit is the only place
-where the chip's timing sees them. The insertion delay inside the macro is planned
-under 300 ps, and the chip's clock tree should balance the macro's clock
-pins against the registers that drive and take its samples.
+where the chip's timing sees them. The insertion delay inside the macro is
+259.3 ps on clk_core and 89.9 ps on clk_cfg at SS (runs, record 09). The
+chip's clock tree should balance the macro's clock pins against the
+registers that drive and take its samples. The Liberty models of
+``make views`` carry these latencies as clock tree paths.
 
 rst_core_n and rst_cfg_n are asynchronous, active low and synchronized
 inside. Either may be asserted alone at any time with the outcomes of the

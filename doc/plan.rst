@@ -581,17 +581,17 @@ The two modes are func (scan_en held at 0) and shift (scan_en held at 1,
 100 MHz on both clock ports). Full scan uses 16 chains, from scan_in[k] to
 scan_out[k], stitched by location after global placement
 (``flow/scan_stitch.tcl``). Their lengths differ by one flip-flop at most,
-and the 6,414 scan flip-flops of the first placement give chains of 400 and
-401. The chains are listed below.
+and the 6,424 scan flip-flops of run 09 give chains of 401 and 402. The
+chains are listed below.
 
 .. table:: Scan chains
 
    =======================  =====  ===========================  ============
    Chains                   Flops  Clock                        Lockup latch
    =======================  =====  ===========================  ============
-   Clock bands, 13 chains   401    clk_core                     none
-   Clock bands, 2 chains    400    clk_core                     none
-   Mixed, 1 chain           401    clk_cfg (202), clk_core      one DLLx1
+   Clock bands, 7 chains    402    clk_core                     none
+   Clock bands, 8 chains    401    clk_core                     none
+   Mixed, 1 chain           402    clk_cfg (202), clk_core      one DLLx1
    =======================  =====  ===========================  ============
 
 The clk_cfg flip-flops are too few for a chain of their own. They lead one
@@ -840,4 +840,8 @@ the macro's, so the 3% limit is shared between the two levels.
 The clock root is the clk_core pin on the south edge. The trunk runs north,
 the unit and SRAM gates hang on it, and each SRAM clock pin is balanced with
 the register tree rather than left on a macro tree of its own. Insertion
-delay is planned under 300 ps.
+delay is planned under 300 ps. The tree uses SLVT BUFx12 buffers under a
+BUFx16f root, and the clock gates are SLVT as well, because the LVT tree
+gave about 357 ps after the tree (runs, record 07). The routed tree of run
+09 has 259.3 ps of insertion and 90.0 ps of skew on clk_core, and 89.9 ps on
+clk_cfg.
