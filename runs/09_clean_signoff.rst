@@ -43,6 +43,15 @@ pending rows, under which nothing failed any more::
 The DRC deck ran on 44 of the die's 216 windows, with no marker outside
 the classes that stock blocks break (14,044 markers in 19 such rules).
 
+With the three rows removed from signoff/pending (commit b8c8e5d), a full
+run of ``signoff`` with ``--record`` on the same build gave SIGNOFF PASS
+(28 passed, record not compared) and wrote runs/signoff.csv. A further
+full run on commit d50983b, with the record committed, gave::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS santolina: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
 .. table:: Sign-off figures
 
    ==============================  =============================================

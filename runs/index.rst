@@ -31,7 +31,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         cases                                                                                 and branches, 28 of 30
                                                                                               mutants
    09   Clean make signoff  43a8121 sign-off      +37.3       0         +6.1 ps at FF  0      7,888 um2, 56.3%,
-                                                                                              overflow 0, every check
-                                                                                              passes but pending rows
-                                                                                              and the record
+                                                                                              overflow 0; SIGNOFF PASS
+                                                                                              once the stale pending
+                                                                                              rows were removed and
+                                                                                              the record written
    ===  ==================  ======  ============  ==========  ========  =============  =====  ==========================
