@@ -107,8 +107,7 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit 43a8121 with an empty HOME it passed in 29 minutes, beside
-a running flow. `make signoff` rebuilds the design to GDS and runs the
+clone of commit 0b319b3 with an empty HOME it passed in 19 minutes. `make signoff` rebuilds the design to GDS and runs the
 sign-off and the own checks (3 h 2 min for run 09 on this machine), and
 `make views` writes the hand-off views to build/views. Other targets are
 `make synth`, `make floorplan`, `make place` and `make check-floorplan`.
