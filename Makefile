@@ -99,7 +99,8 @@ $(KEYS)/route: FORCE | $(RESULTS)/5_1_grt.odb
 $(KEYS)/eco: FORCE | $(RESULTS)/5_route.odb
 	$(call write_key,$@,Final,\
 	    $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/santolina.sdc \
-	    $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/eco.tcl,\
+	    $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/eco.tcl \
+	    $(ROOT)/flow/extract.tcl,\
 	    openroad -version; echo $(ROUTE_CORES))
 
 $(KEYS)/final: FORCE | $(RESULTS)/5_4_eco.odb
@@ -158,9 +159,10 @@ $(RESULTS)/5_route.odb: $(KEYS)/route
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Extraction, timing repair and routing of the changes (flow/eco.tcl). The
-# session keeps four threads and raises them to ROUTE_CORES for the router.
-# A failed session leaves no database.
+# Extraction (flow/extract.tcl, in sessions of its own), timing repair and
+# routing of the changes (flow/eco.tcl). The session keeps four threads and
+# raises them to ROUTE_CORES for the router. A failed session leaves no
+# database.
 $(RESULTS)/5_4_eco.odb: $(KEYS)/eco
 	rm -f $(RESULTS)/5_4_*
 	ROUTE_CORES=$(ROUTE_CORES) $(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -227,9 +229,12 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 # ============================================================================
 # Sign-off
 # ============================================================================
-# signoff's full run on the stream, then the project's own checks on the
-# final netlist and database. Every check runs whatever the ones before it
-# gave, each verdict goes to one list, and the target fails if any failed.
+# The hand-off views first, since signoff's rebuilt check compares the
+# committed ones with them (build/views/rebuilt). Then signoff's full run on
+# the stream and the project's own checks on the final netlist, database and
+# views, side by side (four threads each), and last the idle power against
+# the full run's power. Every check runs whatever the ones before it gave,
+# each verdict goes to one list, and the target fails if any failed.
 
 REPORTS  = $(WORK)/reports/asap7/santolina/base
 VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
@@ -242,11 +247,21 @@ define run_check
 if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "FAIL  $(1)" >> $(VERDICTS); fi
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff-full signoff-own
 signoff: $(RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(VERDICTS)
+	$(call run_check,views,$(MAKE) views views-rebuilt)
+	$(MAKE) -j2 signoff-full signoff-own
+	$(call run_check,idle power,$(ROOT)/scripts/idle_power.sh \
+	    $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
+	cat $(VERDICTS)
+	! grep -q '^FAIL' $(VERDICTS)
+
+signoff-full:
 	$(call run_check,signoff,$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/full)
+
+signoff-own:
 	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(RESULTS)/6_final.v \
 	    --chains $(REPORTS)/3_scan_chains.rpt --work $(ROOT)/build/checks/scan_flush)
 	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(RESULTS)/6_final.v)
@@ -254,13 +269,14 @@ signoff: $(RESULTS)/6_final.gds
 	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(RESULTS)/6_final.odb \
 	    CLOCK_TREE_SPEF=$(RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree.tcl)
-	$(call run_check,idle power,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
+	$(call run_check,idle power run,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
 	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) \
-	    --only power --out $(SIGNOFF_OUT)/idle; \
-	    $(ROOT)/scripts/idle_power.sh $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
+	    --only power --out $(SIGNOFF_OUT)/idle)
 	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/6_final.odb")
-	cat $(VERDICTS)
-	! grep -q '^FAIL' $(VERDICTS)
+	$(call run_check,views check,$(MAKE) check-views > $(SIGNOFF_OUT)/check_views.log)
+	$(call run_check,views check on damaged views,python3 $(ROOT)/tests/views/damaged_views.py \
+	    --views $(VIEWS) --work $(ROOT)/build/checks/damaged_views)
+	$(call run_check,four-path trial,$(MAKE) four-path-trial > $(SIGNOFF_OUT)/four_path_trial.log)
 
 # ============================================================================
 # Hand-off views
@@ -316,25 +332,24 @@ four-path-trial:
 # 'make handoff' copies the views that are committed into handoff/, each
 # under a header of three lines that names its generator and the commit it
 # was built from, and lists every view with its size, compressed size and
-# SHA-256 in handoff/MANIFEST. GDS and SPEF stay in build/views when larger
-# than HANDOFF_MAX_BYTES. Only views of the final database go to handoff/.
+# SHA-256 in handoff/MANIFEST. The netlist, GDS and SPEF are not committed:
+# they stay in build/views, and the manifest holds their size and SHA-256.
+# Only views of the final database go to handoff/.
 #
 # 'make views-rebuilt' puts the committed headers on the views just built,
 # in build/views/rebuilt, so that signoff's rebuilt check compares the
 # views and not the commits that their headers name.
 
 HANDOFF           ?= $(ROOT)/handoff
-HANDOFF_VIEWS     := santolina.lef santolina_ss.lib santolina_ff.lib santolina.v \
+HANDOFF_VIEWS     := santolina.lef santolina_ss.lib santolina_ff.lib \
                      santolina_func.sdc santolina_shift.sdc
-HANDOFF_LARGE     := santolina.gds santolina.spef
-HANDOFF_MAX_BYTES := 4000000
+HANDOFF_BUILT     := santolina.v santolina.gds santolina.spef
 HEADER_LINES      := 3
 
 # Header of view $(1) for commit $(2), in the view's own comment syntax
 define view_header
 case $(1) in \
     *.lib)    printf '/* %s : hand-off view of santolina\n   Generator : make views (flow/views.tcl)\n   Commit    : %s */\n' $(1) $(2) ;; \
-    *.v)      printf '// %s : hand-off view of santolina\n// Generator : make views (flow/views.tcl)\n// Commit    : %s\n' $(1) $(2) ;; \
     MANIFEST) printf '# %s : hand-off views of santolina\n# Generator : make handoff (Makefile)\n# Commit    : %s\n' $(1) $(2) ;; \
     *)        printf '# %s : hand-off view of santolina\n# Generator : make views (flow/views.tcl)\n# Commit    : %s\n' $(1) $(2) ;; \
 esac
@@ -343,7 +358,7 @@ endef
 # Rows of the manifest for the views in folder $(1), the rest in build/views
 define manifest_rows
 printf '%-22s %12s %12s  %-64s  %s\n' '# view' bytes gzip_bytes sha256 place; \
-for name in $(HANDOFF_VIEWS) $(HANDOFF_LARGE); do \
+for name in $(HANDOFF_VIEWS) $(HANDOFF_BUILT); do \
     if [ -f $(1)/$$name ]; then file=$(1)/$$name; place=handoff; else file=$(VIEWS)/$$name; place=build/views; fi; \
     printf '%-22s %12d %12d  %s  %s\n' $$name $$(stat -c %s $$file) $$(gzip -n -c $$file | wc -c) \
         $$(sha256sum $$file | cut -d' ' -f1) $$place; \
@@ -352,7 +367,7 @@ endef
 
 .PHONY: handoff
 handoff:
-	for name in $(HANDOFF_VIEWS) $(HANDOFF_LARGE); do \
+	for name in $(HANDOFF_VIEWS) $(HANDOFF_BUILT); do \
 	    test -s $(VIEWS)/$$name || { echo "handoff: $(VIEWS)/$$name is missing"; exit 1; }; \
 	done
 	cd $(VIEWS) && sha256sum --quiet -c source.sha256
@@ -369,10 +384,7 @@ handoff:
 	for name in $(HANDOFF_VIEWS); do \
 	    { $(call view_header,$$name,$$commit); cat $(VIEWS)/$$name; } > $(HANDOFF)/$$name; \
 	done; \
-	for name in $(HANDOFF_LARGE); do \
-	    rm -f $(HANDOFF)/$$name; \
-	    if [ $$(stat -c %s $(VIEWS)/$$name) -le $(HANDOFF_MAX_BYTES) ]; then cp $(VIEWS)/$$name $(HANDOFF)/$$name; fi; \
-	done; \
+	for name in $(HANDOFF_BUILT); do rm -f $(HANDOFF)/$$name; done; \
 	{ $(call view_header,MANIFEST,$$commit); $(call manifest_rows,$(HANDOFF)); } > $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
@@ -386,9 +398,6 @@ views-rebuilt:
 	done
 	for name in $(HANDOFF_VIEWS); do \
 	    { head -n $(HEADER_LINES) $(HANDOFF)/$$name; cat $(VIEWS)/$$name; } > $(VIEWS)/rebuilt/$$name; \
-	done
-	for name in $(HANDOFF_LARGE); do \
-	    if [ -f $(HANDOFF)/$$name ]; then cp $(VIEWS)/$$name $(VIEWS)/rebuilt/$$name; fi; \
 	done
 	{ head -n $(HEADER_LINES) $(HANDOFF)/MANIFEST; $(call manifest_rows,$(VIEWS)/rebuilt); } > $(VIEWS)/rebuilt/MANIFEST
 

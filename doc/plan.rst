@@ -925,6 +925,27 @@ below.
    scan_en                 low
    ======================  ================================================
 
+13.2 Decoupling Capacitance
+---------------------------
+
+Decap cells go into free sites after detailed placement and ahead of
+detailed routing, so that the router sees their M1 shapes; placed after
+routing they broke M1 spacing to the wires. They are LOCKED, so that later
+legalization and the ECO stage leave them where they are. The clock cells
+and the FIR array take the first 30% each of the target, and the drop map
+of the grid places the rest.
+
+The target is the capacitance that the standard cells switch in one
+clk_core cycle at full load, P / (V^2 f): 16.652 mW of standard-cell power
+at 0.7 V and 1 GHz gives 34 pF. The decap cells have no capacitance in
+Liberty, so 0.40 fF for each DECAPx1 step comes from an AC analysis of the
+kit's cell netlists in ngspice at TT (15% less at SS), an estimate. A
+droop budget of 5% of the supply at the clk_core edge would ask for several
+hundred pF, which the free area does not hold: with the 34 pF in place, a
+charge-sharing estimate of the drop at the clock edge is 82 to 126 mV
+(runs, record 10). That figure is an estimate, not a measurement; the chip's
+own decap and package must carry the rest.
+
 14. Clock Tree
 ==============
 

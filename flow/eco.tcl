@@ -16,12 +16,13 @@ proc lap {phase} {
     lappend runtimes $phase [expr {[clock seconds] - $started}]
 }
 
-# Extraction into each corner
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
+# Extraction of a database written to the results folder, in a session of
+# its own (flow/extract.tcl), then read into each corner of this session
+proc extract {odb spef} {
+    set ::env(EXTRACT_ODB)  $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+        [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -74,7 +75,7 @@ proc snapshot {block} {
 # Timing before
 # ----------------------------------------------------------------------------
 
-extract $spef
+extract 5_route.odb $spef
 set before [dict create]
 foreach mode {func shift} {
     read_constraints $mode
@@ -184,32 +185,156 @@ lap "legalization and global routing"
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# Every signal wire is destroyed and the router works from the guides, which
-# keep the global routes of the nets that did not change. In a trial ECO
-# of 218 hold buffers on this block, with the other wires kept and only the
-# changed nets open, the router ended its first pass at 1.3 million markers
-# and stopped in DRT-0206 with 5,612 nets open. Such runs are also known to
-# stop in DRT-1231 on pins of nets that did not change.
-set violations 0
-set routed 0
-if {[dict size $touched] > 0} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr routed
-        }
-    }
+# The wires of the changed nets, and of the cells that abut a new, resized
+# or moved cell, are destroyed, and the router routes them from their guides
+# around the wires of every other net, which keep their shapes and so their
+# extracted parasitics. The neighbours' nets are opened too, because the
+# router chooses the access points of abutting cells together: in the first
+# trial of this stage on run 10, with only the changed nets open, the router
+# stopped in its third pass in DRT-1231 on the scan enable pin of an
+# unchanged register. Should the router stop in DRT-1231 again, the nets of
+# the pins that it names are opened as well and the route is tried once
+# more. Should that fail or leave markers, every signal wire is destroyed
+# and the whole block is routed again from the guides (72 to 81 minutes on
+# this block). An earlier version of this stage, which extracted in its own
+# session and so had dropped the other wires' patches, ended the router's
+# first pass at 1.3 million markers and stopped in DRT-0206.
+proc route_changes {label} {
+    set report $::env(REPORTS_DIR)/5_4_eco_drc_$label.rpt
     set_thread_count $::env(ROUTE_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+    set failed [catch {
+        detailed_route -output_drc $report \
+            -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+    } message]
     set_thread_count $::env(NUM_CORES)
-
+    if {$failed} {
+        utl::warn FLW 951 "eco: $label routing stopped: $message"
+        return -1
+    }
     # The router's output is not captured with tee. The one session that
     # did so stopped, once the router had ended, on a Tcl error at a plain
     # set command.
-    set markers [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $markers]]
+    set markers [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $markers]]
     close $markers
+    return $count
+}
+
+# Pins that the router reported without an access point, from this
+# session's log
+proc pins_without_access {} {
+    set log [open [file join $::env(LOG_DIR) 5_4_eco.log]]
+    set text [read $log]
+    close $log
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+proc open_net {net} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Cells within one row above or below and 1 um to either side of each
+# new, resized or moved cell
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set bin 2000
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        dict lappend bins "[$box yMin],$x" $inst
+    }
+}
+set neighbours [dict create]
+dict for {name figures} $masters_after {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $figures} {
+        continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - 1000}]
+    set x1 [expr {[$box xMax] + 1000}]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+            if {![dict exists $bins "$y,$x"]} {
+                continue
+            }
+            foreach inst [dict get $bins "$y,$x"] {
+                set other [$inst getBBox]
+                if {[$other xMax] >= $x0 && [$other xMin] <= $x1} {
+                    dict set neighbours [$inst getName] 1
+                }
+            }
+        }
+    }
+}
+# The neighbours' clock nets stay routed, so that the tree keeps its
+# wires; a clock pin that loses its access point is taken by the retry.
+set changed_nets [dict size $touched]
+foreach name [dict keys $neighbours] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
+set violations 0
+set routed 0
+set routing "none"
+set no_access {}
+if {[dict size $touched] > 0} {
+    dict for {name flag} $touched {
+        open_net [$block findNet $name]
+        incr routed
+    }
+    set routing "incremental"
+    set violations [route_changes incremental]
+    if {$violations < 0} {
+        set no_access [pins_without_access]
+        if {[llength $no_access] > 0} {
+            foreach pin $no_access {
+                set term [lindex [split $pin /] end]
+                set inst_name [string range $pin 0 end-[expr {[string length $term] + 1}]]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+                }
+                if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+                    set net [[$inst findITerm $term] getNet]
+                    if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] 1
+                        open_net $net
+                        incr routed
+                    }
+                }
+            }
+            set routing "incremental, twice"
+            set violations [route_changes incremental_retry]
+        }
+    }
+    if {$violations != 0} {
+        set routing "$routing, then full"
+        set routed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                incr routed
+            }
+        }
+        set violations [route_changes full]
+        if {$violations < 0} {
+            error "eco: the full route stopped"
+        }
+    }
 }
 lap "detailed routing"
 
@@ -221,15 +346,10 @@ if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
 
-# The database is written ahead of the extraction, which drops the router's
-# patches from the wires, and without the parasitics of the first
-# extraction, which belong to the old wires. With nothing changed, the
-# routed database goes through as it was read, since the first extraction
-# has dropped its patches in this session. It takes its own name once the
-# report is written, so that a session that fails leaves none.
+# The database takes its own name once the report is written, so that a
+# session that fails leaves none.
 set written $::env(RESULTS_DIR)/5_4_eco.tmp.odb
 if {[dict size $touched] > 0} {
-    $block destroyParasitics [$block getNets]
     write_db $written
 } else {
     exec cp $::env(RESULTS_DIR)/5_route.odb $written
@@ -240,7 +360,7 @@ if {[dict size $touched] > 0} {
 # ----------------------------------------------------------------------------
 
 if {[dict size $touched] > 0} {
-    extract $spef
+    extract [file tail $written] $spef
 }
 set after [dict create]
 foreach mode {func shift} {
@@ -276,8 +396,11 @@ puts $report [format "%-34s %8d" "cells added" [llength $added]]
 puts $report [format "%-34s %8d" "cells removed" [llength $removed]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "other cells moved" $moved]
-puts $report [format "%-34s %8d" "nets changed" [dict size $touched]]
+puts $report [format "%-34s %8d" "nets changed" $changed_nets]
+puts $report [format "%-34s %s" "routing" $routing]
+puts $report [format "%-34s %8d" "cells next to changed cells" [dict size $neighbours]]
 puts $report [format "%-34s %8d" "nets routed again" $routed]
+puts $report [format "%-34s %8d" "pins without access point" [llength $no_access]]
 puts $report [format "%-34s %8d" "router violations" $violations]
 puts $report ""
 puts $report "Runtime (s from the start of the stage)"
@@ -299,7 +422,7 @@ foreach item $resized {
 close $report
 
 utl::info FLW 950 "eco: [llength $added] added, [llength $removed] removed, [llength $resized] resized,\
- [dict size $touched] nets changed, $routed routed again, $violations router violations"
+ $changed_nets nets changed, $routed routed again, $violations router violations"
 
 exec cp $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 file rename -force $written $::env(RESULTS_DIR)/5_4_eco.odb
