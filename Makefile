@@ -230,7 +230,8 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 # Sign-off
 # ============================================================================
 # The hand-off views first, since signoff's rebuilt check compares the
-# committed ones with them (build/views/rebuilt). Then signoff's full run on
+# committed ones, once handoff/ holds them, with their rebuilt copies
+# (build/views/rebuilt). Then signoff's full run on
 # the stream and the project's own checks on the final netlist, database and
 # views, side by side (four threads each), and last the idle power against
 # the full run's power. Every check runs whatever the ones before it gave,
@@ -251,7 +252,7 @@ endef
 signoff: $(RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(VERDICTS)
-	$(call run_check,views,$(MAKE) views views-rebuilt)
+	$(call run_check,views,$(MAKE) views && { test ! -f $(HANDOFF)/MANIFEST || $(MAKE) views-rebuilt; })
 	$(MAKE) -j2 signoff-full signoff-own
 	$(call run_check,idle power,$(ROOT)/scripts/idle_power.sh \
 	    $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
