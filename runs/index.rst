@@ -39,4 +39,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         repair by mode,              route         global                FF, global     router   overflow 0; 3,594 hold
         decap, ECO                                 route                 route          markers  buffers against 4,773 with
                                                                                                  run 09's flow
+   11   ECO stage, final    9e6928b  sign-off      +115.0      0         +10.3 ps at    661      7,779 um2 of cells, 55.7%;
+        design, views                                                    FF             router   402 ECO hold buffers; all
+                                                                                        markers  own checks pass; signoff
+                                                                                                 routing and DRC pass
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

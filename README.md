@@ -9,53 +9,48 @@ tap update is applied to the FIR in the background. It is one flat ASAP7
 hard macro, `santolina`, at 1.0 GHz with about 50,000 cells and six SRAM
 macros, configured over AXI4-Lite on a synchronous 500 MHz clock.
 
-![Routed layout](runs/santolina_routed.png)
+![Final layout of run 11](runs/11_final.png)
 
-*Routed design of run 09: the six macros stand in the north row in
-data-flow order, with the FIR band below them and the M9 supply straps
-over the macros.*
+*Final layout of run 11 by unit: the six macros stand in the north row in
+data-flow order, the FIR array with decap over it fills the south half,
+the engine lies to the east and the solver to the west.*
 
 ## Status
 
-**Not signed off at the current commit.** The last SIGNOFF PASS is on the
-GDS of run 09, built by `make signoff` from a clean clone of commit 43a8121.
-Since then the RTL has changed (commit 88f2019: START with COMMIT, STATUS
-through the settle clocks, core status in a core reset, a core reset copy
-for each unit), the bench has new cases and a new idle state (commit
-a835b64), and the flow balances clk_cfg to clk_core, repairs hold after
-global routing, places decap before detailed routing and has an ECO stage
-(commit 8d782cd). Run 10 took that design through detailed routing (0
-router markers); it has not reached the ECO stage, the GDS or the sign-off
-(runs, record 10). The figures of run 09 below belong to the design of
-commit 43a8121; those that run 10 measured on the current design are given
-beside them.
+**Run 11: every `signoff` check passed but record, whose figures were run 09's; a run with `--record` is under way.** The figures below come from `make signoff` on the
+final database of run 11 at commit abd7683, whose flow is that of commit
+9e6928b (runs, record 11). Run 11 started from run 10's routed database:
+the stages up to detailed routing had unchanged inputs and were not run
+again. The ECO stage added 402 hold buffers and routed the block again;
+the router's own report of that route lists 661 markers, which
+`signoff`'s routing and DRC checks did not find (open item below). The
+last SIGNOFF PASS before run 11 is run 09's, on commit 43a8121.
 
-The targets of the specification are listed below against the measured
-figures.
-
-| Target | Limit | Run 09, commit 43a8121 | Source | Run 10, commit 8d782cd |
+| Target | Limit | Run 11 | Source | Run 09, commit 43a8121 |
 |---|---|---|---|---|
-| Throughput | 2 samples a clock | 2.0 | bench workload, run 09 | 2.0 (bench, run 10) |
-| Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | bench workload, run 09 | 6 (bench, run 10) |
-| Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | bench workload, run 09 | 8,815 (bench, run 10) |
-| RTL against the reference model | bit for bit | all seven case runs match | bench, run 09 | all eight cases match (bench, run 10) |
-| Netlists against the model | bit for bit | gatesim passes on both netlists; equiv and rtl pass | run 09 | not run |
-| Coverage, lines and branches | 90% | 100%, 100% (4 of 677 points excluded with reasons) | run 09 | 100%, 100% (3 of 684 points excluded) |
-| Mutants | 85% of 30, 70% of 20 | 93.3%, 90.0%; 4 survivors, none visible at a port | runs 08 and 09 | 93.3%, 90.0%; same 4 survivors |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +37.3 ps | signoff slack, run 09 | +94.5 ps at global route (estimate) |
-| Hold at FF | 8 ps uncertainty | +6.1 ps | signoff slack, run 09 | +13.6 ps at global route (estimate) |
-| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner (shift setup +176.7 ps) | signoff slack, run 09 | not run |
-| Port budgets | 400, 450, 1,000 ps | met, port skew 10.5 ps | signoff sdc and clocks, run 09 | not run |
-| Clock insertion delay | under 300 ps (plan) | 259.3 ps, skew 90.0 ps (clk_core); 89.9 ps (clk_cfg) | scripts/clock_tree.tcl, run 09 | 268.8 ps, skew 93.3 ps (clk_core); 271.1 ps (clk_cfg), routed before the ECO |
-| Outline | 1.5:1, 53% | 168.804 x 112.320 um core, 53.33% at the floorplan | run 09 | same outline |
-| Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | run 09 | floorplan check in CI |
-| Routing | no violation | 0 markers, 0 opens, 0 shorts | signoff routing, run 09 | router: 0 markers after 6 passes; signoff routing not run |
-| LVS | clean | passes | run 09 | not run |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes | signoff drc, run 09 | not run |
-| Antennas | clean | N/A, ASAP7 has no antenna rules | run 09 | not run |
-| Static IR drop | 3% per rail | 2.681% VDD, 2.628% VSS, at 18 bump points a rail | signoff ir, run 09 | not run |
-| Vt mix | SLVT at most 35% | 10.6% | scripts/vt_mix.py, run 09 | not run |
-| Idle power | 15% of full load | 8.6% (1.437 mW idle against 16.652 mW of standard-cell power) | scripts/idle_power.sh, run 09 | not run; idle state redefined (plan 13.1) |
+| Throughput | 2 samples a clock | 2.0 | signoff bench, workload | 2.0 |
+| Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | signoff bench | 6 |
+| Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | signoff bench | 8,815 |
+| RTL against the reference model | bit for bit | all case runs match | signoff bench | all seven case runs match |
+| Netlists against the model | bit for bit | gatesim passes on both netlists; equiv proves 6,441 registers and 90 outputs | signoff gatesim, equiv | passes |
+| Coverage, lines and branches | 90% | 100%, 100% (3 of 684 points excluded with reasons) | signoff coverage | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 | 93.3%, 90.0%; same 4 survivors | signoff mutants | 93.3%, 90.0% |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +115.0 ps | signoff slack | +37.3 ps |
+| Hold at FF | 8 ps uncertainty | +10.3 ps (plan margin 15 ps missed) | signoff slack | +6.1 ps |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner (shift setup +166.6 ps) | signoff slack | met |
+| Port budgets | 400, 450, 1,000 ps | met; port skew 22.8 ps clk_core, 7.0 ps clk_cfg | signoff sdc, clocks | met, 10.5 ps |
+| Clock insertion delay | under 300 ps (plan) | 268.7 ps clk_core, 271.0 ps clk_cfg (within 30 ps: met) | scripts/clock_tree.tcl | 259.3 ps, 89.9 ps |
+| clk_core skew | 50 ps (plan, as scripts/clock_tree.tcl counts it) | 93.2 ps, missed | scripts/clock_tree.tcl | 90.0 ps |
+| Outline | 1.5:1, 53%, die 19,800 to 20,200 um2 | 168.804 x 112.320 um core, 20,193 um2 die | signoff size, goals | same outline |
+| Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | scripts/check_floorplan.py | passes |
+| Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations; router's report: 661 markers | signoff routing; ECO report | 0 |
+| LVS | clean | passes | signoff lvs | passes |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in 44 of 216 windows | signoff drc | 0 |
+| Antennas | clean | N/A, ASAP7 has no antenna rules | signoff antenna | N/A |
+| Static IR drop | 3% per rail | 2.878% VDD, 2.642% VSS | signoff ir | 2.681%, 2.628% |
+| Vt mix | SLVT at most 35% | 9.0% | scripts/vt_mix.py | 10.6% |
+| Idle power | 15% of full load | 9.1% (1.499 mW against 16.415 mW), TDD idle state | scripts/idle_power.sh | 8.6% (earlier idle state) |
+| Power, workload at TT | estimate | 29.21 mW, 12.79 mW of it in the SRAMs | signoff power | 29.57 mW |
 
 Power and drop rest on the SRAMs' typical views and the SRAM powers that
 the specification states, so they are estimates, as are the paths through
@@ -69,39 +64,42 @@ size, the testbench, constraints by mode, floorplan, power grid,
 placement with 16 scan chains, clock tree, routing, GDS, the project's own
 checks and SIGNOFF PASS.
 
-Closed since, on the current commit: the RTL and specification faults of
-the third review (doc/design_review.rst, R16 to R20 and R22), each with a
-bench case that failed on the earlier RTL where the RTL was wrong; the TDD
-idle state in the specification and the workload; coverage exclusions by
-their own text; the clk_cfg tree balanced to clk_core by a chain at its
-root; hold repair after global routing with a shift-mode pass; decap
-cells before detailed routing; an ECO stage (`make eco`); hand-off views
-built byte for byte repeatably, with `make handoff`, a check of the views
-and a four-macro trial from them (scripts written, run on a development
-database only).
+Closed since: the RTL and specification faults of the third review
+(doc/design_review.rst, R16 to R20 and R22), each with a bench case that
+failed on the earlier RTL where the RTL was wrong; the TDD idle state, now
+measured (9.1%); the clk_cfg tree balanced to clk_core (271.0 against
+268.7 ps, routed); hold repair after global routing with a shift-mode
+pass; decap before detailed routing (about 34 pF, plan section 13.2); the
+ECO stage (`make eco`) with extraction in sessions of its own; hand-off
+views built by `make signoff`, checked by `make check-views` (which fails
+each of six damaged copies) and by a four-macro trial from the views that
+passes at SS and FF; integration notes with placement grid, orientations,
+latencies, scan hookup, power and register map (doc/integration.rst).
 
 Open:
 
-- A run of the current commit to GDS and sign-off. Run 10 stopped after
-  detailed routing, before the ECO stage and the GDS, so timing, DRC, LVS, drop, power and the own
-  checks are not measured on the current design, nor the idle power in
-  the new idle state.
+- The ECO route: the router's report lists 661 markers (spacing and
+  end-of-line rules on M1 to M3, 281 of them against VDD and VSS), the
+  same after an incremental route and after a full reroute of all 51,678
+  nets. Run 10's own route of the database before the ECO ended at 0.
+  `signoff`'s routing check and its DRC deck (44 of 216 windows) found
+  none of them; why was not established. Until then the views are not
+  committed to handoff/ and no [[rebuilt]] entry holds them.
+- Incremental ECO routing stops in DRT-1231 on an unchanged scan enable
+  pin, so the stage falls back to the full reroute; a clean rebuild spends
+  about 3.5 h in it (record 11).
+- Hold at FF is +10.3 ps, short of the plan's 15 ps margin: the repair
+  reaches 15 ps on the first extraction and the reroute moves it.
 - clk_core skew at most 50 ps as `scripts/clock_tree.tcl` counts it (late
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
-  Three structures (gates cloned by sink cluster, gates at their sinks'
-  centre with level balancing, early leaves delayed) gave 108 to 132 ps
-  after the tree against 100 ps for the stock tree, which stays. Routed,
-  run 10 has 93.3 ps (record 10).
-- The ECO stage routes every signal net again from the guides when it
-  changes anything, because an incremental route of its hold buffers
-  stopped in DRT-0206 on a development database. That costs about 83 min,
-  and on that database it brought hold at FF from -0.8 to +10.0 ps, short
-  of the 15 ps margin (record 10).
+  Three structures were tried (record 10); run 11 has 93.2 ps, and
+  `signoff`'s own skew figure is 50.4 ps.
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
-  the decap (charge sharing, development database, record 10), above 5% of
-  the supply; it is not measured.
-- Hold buffers: 3,604 at global routing, most of them on scan hops between
-  leaves of the tree.
+  the decap (plan, section 13.2), above 5% of the supply; it is not
+  measured. The static drop (2.878%) is close to the 3% limit.
+- No clean clone of the current commit has been taken through the whole
+  flow; run 11 began from run 10's routed database. Release 1.0 (a
+  `--release` run) has not been made.
 - R21: the test enable of a statistics gate stuck at 1 survives, since the
   bench may not reach into the design. R23: a COMMIT written alone in the
   one idle clock between two loop updates can let the next update capture
@@ -110,8 +108,6 @@ Open:
   SRAM views, so they are estimates. The DRC deck runs on 44 of the die's
   216 windows of 10 um. Decap capacitance is an estimate from an ngspice
   analysis of the cells.
-- The hand-off views are not committed yet, so no [[rebuilt]] check holds
-  them.
 
 Flat timing across levels does not apply, because the macro is flat.
 
@@ -126,15 +122,19 @@ global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
 clone of commit 8d782cd with an empty HOME it passed in 22 minutes.
 
-`make signoff` rebuilds the design to GDS, through the ECO stage, and runs
-the sign-off and the own checks (3 h 2 min for run 09 on this machine,
-before the ECO stage and decap existed). The stages can be run one at a
-time: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and
-`final`, each redone only when the content of its inputs changes.
-`make views` writes the hand-off views to build/views from the final
-database, `make check-views` and `make four-path-trial` check them, and
-`make handoff` copies the committed ones into handoff/ with their
-manifest. `make check-floorplan` checks the floorplan and scan targets.
+`make signoff` rebuilds the design to GDS, through the ECO stage, builds
+the hand-off views, and runs `signoff` and the own checks side by side,
+then the idle power (run 11: about 36 min from the final database; run
+09's whole rebuild took 3 h 2 min before the ECO stage and decap existed).
+The stages can be run one at a time: `make synth`, `floorplan`, `place`,
+`cts`, `grt`, `route`, `eco` and `final`, each redone only when the
+content of its inputs changes. `make views` writes the hand-off views to
+build/views from the final database (LEF, Liberty at SS and FF, SDC of
+func and shift, netlist, SPEF, GDS), `make check-views` and `make
+four-path-trial` check them, and `make handoff` copies the LEF, Liberty
+and SDC into handoff/ with a manifest that lists every view's size and
+SHA-256. The netlist, SPEF and GDS are never committed. `make
+check-floorplan` checks the floorplan and scan targets.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
@@ -148,4 +148,6 @@ PASS counts as signed off.
 - doc/interface.rst: ports, register map, AXI responses and the outcome
   wherever requests meet.
 - doc/design_review.rst: the review findings and what covers each.
+- doc/integration.rst: placement on the chip's bump grid, clocks, port
+  budgets, scan hookup, power and the register map of one copy.
 - runs/: the table of runs and a record of each run that decided something.
