@@ -104,7 +104,10 @@ check, whose figures still were run 09's::
 
 The idle segment moved with the new idle state (plan, section 13.1) and
 setup moved with the flow, so a second full run with ``--record`` followed
-on the same build; its verdict is given below when it ends.
+on the same build and gave::
+
+   SIGNOFF PASS santolina: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 
 .. table:: Sign-off figures, run 11
 
@@ -185,11 +188,15 @@ The Liberty latencies of the clock pins (``make check-views``) are
 Unchecked
 =========
 
-- The router's own report of the ECO route lists 661 markers. ``signoff``
-  found 0 rule violations, opens and shorts in its routing check and no
-  marker outside the stock classes in the 44 DRC windows that it drew, so
-  either its checks do not see those markers or they are not violations;
-  which of the two was not established, and no run checked the other 172
+- The router's own report of the ECO route lists 661 markers.
+  ``signoff``'s routing check runs the router's DRC engine over the whole
+  die (two halves, at tile sizes of 17 and 21 um) on the final database,
+  with nets of a non-default rule held to the LEF's spacing; it kept 89
+  markers of its own in its reports and judged 0 violations, and the DRC
+  deck found none outside the stock classes in its 44 windows. 164 of the
+  router's markers pair a clock net, which carries a non-default rule, with
+  VDD or VSS, which fits spacing held to that rule rather than to the LEF.
+  The rest were not explained, and no run checked the deck's other 172
   windows.
 - Hold at FF is +10.3 ps, short of the plan's 15 ps margin for the change
   to the chip's flat timing.

@@ -17,13 +17,14 @@ the engine lies to the east and the solver to the west.*
 
 ## Status
 
-**Run 11: every `signoff` check passed but record, whose figures were run 09's; a run with `--record` is under way.** The figures below come from `make signoff` on the
+**Run 11: SIGNOFF PASS** (a full `signoff` run with `--record` on the same build, after a `make signoff` whose only failure was the record of run 09's figures). The figures below come from `make signoff` on the
 final database of run 11 at commit abd7683, whose flow is that of commit
 9e6928b (runs, record 11). Run 11 started from run 10's routed database:
 the stages up to detailed routing had unchanged inputs and were not run
 again. The ECO stage added 402 hold buffers and routed the block again;
 the router's own report of that route lists 661 markers, which
-`signoff`'s routing and DRC checks did not find (open item below). The
+`signoff`'s routing check over the whole die and its DRC windows did not
+find (open item below). The
 last SIGNOFF PASS before run 11 is run 09's, on commit 43a8121.
 
 | Target | Limit | Run 11 | Source | Run 09, commit 43a8121 |
@@ -82,8 +83,11 @@ Open:
   end-of-line rules on M1 to M3, 281 of them against VDD and VSS), the
   same after an incremental route and after a full reroute of all 51,678
   nets. Run 10's own route of the database before the ECO ended at 0.
-  `signoff`'s routing check and its DRC deck (44 of 216 windows) found
-  none of them; why was not established. Until then the views are not
+  `signoff`'s routing check, which runs the router's DRC engine over the
+  whole final die with nets of a non-default rule held to the LEF's
+  spacing, judged 0 violations, and its DRC deck (44 of 216 windows) found
+  none. 164 of the markers pair a clock net (non-default rule) with VDD or
+  VSS; the rest were not explained. Until they are, the views are not
   committed to handoff/ and no [[rebuilt]] entry holds them.
 - Incremental ECO routing stops in DRT-1231 on an unchanged scan enable
   pin, so the stage falls back to the full reroute; a clean rebuild spends
