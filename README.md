@@ -124,7 +124,7 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit 8d782cd with an empty HOME it passed in 22 minutes.
+clone of commit 2589190 with an empty HOME it passed in 18 minutes.
 
 `make signoff` rebuilds the design to GDS, through the ECO stage, builds
 the hand-off views, and runs `signoff` and the own checks side by side,
