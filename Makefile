@@ -103,9 +103,15 @@ $(KEYS)/eco: FORCE | $(RESULTS)/5_route.odb
 	    $(ROOT)/flow/extract.tcl,\
 	    openroad -version; echo $(ROUTE_CORES))
 
-$(KEYS)/final: FORCE | $(RESULTS)/5_4_eco.odb
+$(KEYS)/eco_vt: FORCE | $(RESULTS)/5_4_eco.odb
+	$(call write_key,$@,Final,\
+	    $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco.spef \
+	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_vt.tcl,\
+	    openroad -version)
+
+$(KEYS)/final: FORCE | $(RESULTS)/5_5_eco_vt.odb
 	$(call write_key,$@,(end),\
-	    $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(ROOT)/flow/layer_rc.tcl \
+	    $(RESULTS)/5_5_eco_vt.odb $(RESULTS)/5_5_eco_vt.sdc $(ROOT)/flow/layer_rc.tcl \
 	    $(ROOT)/flow/final_report.tcl $(ROOT)/flow/timing_report.tcl,\
 	    openroad -version; klayout -v)
 
@@ -113,7 +119,7 @@ $(KEYS)/final: FORCE | $(RESULTS)/5_4_eco.odb
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan gpl place cts grt route eco final
+.PHONY: synth floorplan gpl place cts grt route eco eco_vt final
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 gpl:       $(RESULTS)/3_3_place_gp.odb
@@ -122,6 +128,7 @@ cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
 eco:       $(RESULTS)/5_4_eco.odb
+eco_vt:    $(RESULTS)/5_5_eco_vt.odb
 final:     $(RESULTS)/6_final.gds
 
 # Yosys gives the netlist, which the flow reads with the SDC into a database.
@@ -168,14 +175,21 @@ $(RESULTS)/5_4_eco.odb: $(KEYS)/eco
 	ROUTE_CORES=$(ROUTE_CORES) $(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
+# Hold left after the ECO route, by slower Vt variants of the same cells
+# (flow/eco_vt.tcl). No wire changes.
+$(RESULTS)/5_5_eco_vt.odb: $(KEYS)/eco_vt
+	rm -f $(RESULTS)/5_5_*
+	$(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
+	test -f $@
+
 # Final database, extraction and reports, then the stream. The platform has
 # no metal fill (USE_FILL = 0), so the stock fill step is only a copy of
 # 5_route. The ECO database takes its place.
 $(RESULTS)/6_final.gds: $(KEYS)/final
 	rm -f $(RESULTS)/6_*
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	cp $(RESULTS)/5_5_eco_vt.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_5_eco_vt.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_5_eco_vt.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report elapsed do-gds
 
 # ============================================================================

@@ -153,6 +153,10 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# New cells join VDD and VSS before routing, so that the router sees their
+# rails on the supply nets.
+global_connect
+
 # Nets that changed: new nets, nets whose pins changed, and the nets of
 # every cell that was added, resized or moved
 lassign [snapshot $block] masters_after pins_after
@@ -185,20 +189,20 @@ lap "legalization and global routing"
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The wires of the changed nets, and of the cells that abut a new, resized
-# or moved cell, are destroyed, and the router routes them from their guides
-# around the wires of every other net, which keep their shapes and so their
-# extracted parasitics. The neighbours' nets are opened too, because the
-# router chooses the access points of abutting cells together: in the first
-# trial of this stage on run 10, with only the changed nets open, the router
-# stopped in its third pass in DRT-1231 on the scan enable pin of an
-# unchanged register. Should the router stop in DRT-1231 again, the nets of
-# the pins that it names are opened as well and the route is tried once
-# more. Should that fail or leave markers, every signal wire is destroyed
-# and the whole block is routed again from the guides (72 to 81 minutes on
-# this block). An earlier version of this stage, which extracted in its own
-# session and so had dropped the other wires' patches, ended the router's
-# first pass at 1.3 million markers and stopped in DRT-0206.
+# The wires of the changed nets are destroyed, and the router routes them
+# from their guides around the wires of every other net, which keep their
+# shapes and so their extracted parasitics. Should the router stop in
+# DRT-1231 on a pin that it names, that pin's net is opened as well and the
+# route is tried again, at most three times in all.
+#
+# Two earlier versions of this stage on run 10 opened the nets of every
+# cell next to a changed one too (3,664 cells) and, when markers were left,
+# routed the whole block again. Both routes ended at the same 661 markers.
+# 312 of them are spacing markers on M1 and M2 between nets that the stage
+# never opened, and a check of run 10's database in a fresh router session,
+# with no net opened, reports 315 of that kind before any change. The
+# router's markers are therefore counted apart: those on nets that this
+# stage routed, and the rest.
 proc route_changes {label} {
     set report $::env(REPORTS_DIR)/5_4_eco_drc_$label.rpt
     set_thread_count $::env(ROUTE_CORES)
@@ -209,15 +213,34 @@ proc route_changes {label} {
     set_thread_count $::env(NUM_CORES)
     if {$failed} {
         utl::warn FLW 951 "eco: $label routing stopped: $message"
-        return -1
+        return ""
     }
-    # The router's output is not captured with tee. The one session that
-    # did so stopped, once the router had ended, on a Tcl error at a plain
-    # set command.
-    set markers [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $markers]]
-    close $markers
-    return $count
+    return $report
+}
+
+# Router markers of a report, as {on_routed_nets other}
+proc count_markers {report routed_nets} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set own 0
+    set other 0
+    foreach block [lrange [split [regsub -all -line {^\s*violation type:} $text "\x01"] "\x01"] 1 end] {
+        set ours 0
+        if {[regexp -line {srcs:(.*)$} $block -> sources]} {
+            foreach source $sources {
+                if {[string match net:* $source] && [dict exists $routed_nets [string range $source 4 end]]} {
+                    set ours 1
+                }
+            }
+        }
+        if {$ours} {
+            incr own
+        } else {
+            incr other
+        }
+    }
+    return [list $own $other]
 }
 
 # Pins that the router reported without an access point, from this
@@ -239,102 +262,55 @@ proc open_net {net} {
     }
 }
 
-# Cells within one row above or below and 1 um to either side of each
-# new, resized or moved cell
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set bin 2000
-set bins [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        dict lappend bins "[$box yMin],$x" $inst
-    }
-}
-set neighbours [dict create]
-dict for {name figures} $masters_after {
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $figures} {
-        continue
-    }
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - 1000}]
-    set x1 [expr {[$box xMax] + 1000}]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-            if {![dict exists $bins "$y,$x"]} {
-                continue
-            }
-            foreach inst [dict get $bins "$y,$x"] {
-                set other [$inst getBBox]
-                if {[$other xMax] >= $x0 && [$other xMin] <= $x1} {
-                    dict set neighbours [$inst getName] 1
-                }
-            }
-        }
-    }
-}
-# The neighbours' clock nets stay routed, so that the tree keeps its
-# wires; a clock pin that loses its access point is taken by the retry.
 set changed_nets [dict size $touched]
-foreach name [dict keys $neighbours] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-
-set violations 0
+set markers {0 0}
 set routed 0
 set routing "none"
+set attempts 0
 set no_access {}
 if {[dict size $touched] > 0} {
     dict for {name flag} $touched {
         open_net [$block findNet $name]
         incr routed
     }
-    set routing "incremental"
-    set violations [route_changes incremental]
-    if {$violations < 0} {
-        set no_access [pins_without_access]
-        if {[llength $no_access] > 0} {
-            foreach pin $no_access {
-                set term [lindex [split $pin /] end]
-                set inst_name [string range $pin 0 end-[expr {[string length $term] + 1}]]
-                set inst [$block findInst $inst_name]
-                if {$inst eq "NULL"} {
-                    set inst [$block findInst [string map {"\\" ""} $inst_name]]
-                }
-                if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
-                    set net [[$inst findITerm $term] getNet]
-                    if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
-                        dict set touched [$net getName] 1
-                        open_net $net
-                        incr routed
-                    }
+    set report ""
+    while {$report eq "" && $attempts < 3} {
+        incr attempts
+        set report [route_changes attempt$attempts]
+        if {$report ne ""} {
+            break
+        }
+        set opened 0
+        foreach pin [pins_without_access] {
+            if {$pin in $no_access} {
+                continue
+            }
+            lappend no_access $pin
+            set term [lindex [split $pin /] end]
+            set inst_name [string range $pin 0 end-[expr {[string length $term] + 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {"\\" ""} $inst_name]]
+            }
+            if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+                set net [[$inst findITerm $term] getNet]
+                if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+                    dict set touched [$net getName] 1
+                    open_net $net
+                    incr routed
+                    incr opened
                 }
             }
-            set routing "incremental, twice"
-            set violations [route_changes incremental_retry]
+        }
+        if {$opened == 0} {
+            break
         }
     }
-    if {$violations != 0} {
-        set routing "$routing, then full"
-        set routed 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            if {[$net getSigType] ni {POWER GROUND}} {
-                incr routed
-            }
-        }
-        set violations [route_changes full]
-        if {$violations < 0} {
-            error "eco: the full route stopped"
-        }
+    if {$report eq ""} {
+        error "eco: the route stopped after $attempts attempts"
     }
+    set routing "incremental, $attempts attempt[expr {$attempts > 1 ? "s" : ""}]"
+    set markers [count_markers $report $touched]
 }
 lap "detailed routing"
 
@@ -398,10 +374,10 @@ puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "other cells moved" $moved]
 puts $report [format "%-34s %8d" "nets changed" $changed_nets]
 puts $report [format "%-34s %s" "routing" $routing]
-puts $report [format "%-34s %8d" "cells next to changed cells" [dict size $neighbours]]
 puts $report [format "%-34s %8d" "nets routed again" $routed]
 puts $report [format "%-34s %8d" "pins without access point" [llength $no_access]]
-puts $report [format "%-34s %8d" "router violations" $violations]
+puts $report [format "%-34s %8d" "router markers, nets routed here" [lindex $markers 0]]
+puts $report [format "%-34s %8d" "router markers, other nets" [lindex $markers 1]]
 puts $report ""
 puts $report "Runtime (s from the start of the stage)"
 foreach {phase seconds} $runtimes {
@@ -422,7 +398,7 @@ foreach item $resized {
 close $report
 
 utl::info FLW 950 "eco: [llength $added] added, [llength $removed] removed, [llength $resized] resized,\
- $changed_nets nets changed, $routed routed again, $violations router violations"
+ $changed_nets nets changed, $routed routed again, router markers [lindex $markers 0] on them and [lindex $markers 1] elsewhere"
 
 exec cp $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 file rename -force $written $::env(RESULTS_DIR)/5_4_eco.odb

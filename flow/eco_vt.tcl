@@ -1,0 +1,160 @@
+# ============================================================================
+# eco_vt.tcl : hold left after the ECO route, by slower Vt variants
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+
+set margin_ps $::env(ECO_HOLD_MARGIN)
+set setup_ps  $::env(SETUP_SLACK_MARGIN)
+
+# The ECO stage's extraction of this database
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+proc read_constraints {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::env(SANTOLINA_SDC)]
+}
+
+proc timing_figures {} {
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        dict set figures $corner setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+        dict set figures $corner hold  [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    }
+    return $figures
+}
+
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# The next slower variant: SLVT to LVT, LVT to RVT
+proc slower_variant {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+        return ""
+    }
+    set name [expr {$vt eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+    if {[llength [get_lib_cells -quiet */$name]] == 0} {
+        return ""
+    }
+    return $name
+}
+
+proc hold_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay min -scenes fast -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# The three Vt variants of a cell differ only in their implant layers (the
+# LEF obstructions on the Vt layers), so a swap keeps every pin and wire and
+# needs no routing. Each cell of an endpoint's worst path at FF, from its
+# launching register on, takes the next slower variant until the endpoint
+# meets the margin. A swap that costs setup below its margin in the mode
+# being repaired, or adds a slew or capacitance violation, is taken back.
+set before [dict create]
+set after  [dict create]
+set swaps  {}
+foreach mode {func shift} {
+    read_constraints $mode
+    dict set before $mode [timing_figures]
+}
+
+foreach mode {func shift} {
+    read_constraints $mode
+    set limits [limit_violations]
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 \
+                     -endpoint_path_count 1 -slack_max $margin_ps] {
+        lappend endpoints [get_full_name [get_property $end endpoint]]
+    }
+
+    # Paths are found again after every swap, since a swap rebuilds the
+    # timing graph's edges around the cell.
+    foreach endpoint $endpoints {
+        set slack [hold_slack $endpoint]
+        set end [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast \
+                             -endpoint_path_count 1] 0]
+        set cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [get_full_name $pin] eq $endpoint} {
+                continue
+            }
+            set name [get_full_name $cell]
+            if {$name ni $cells} {
+                lappend cells $name
+            }
+        }
+        foreach name $cells {
+            while {$slack < $margin_ps} {
+                set master [get_property [get_cells $name] ref_name]
+                set slower [slower_variant $master]
+                if {$slower eq ""} {
+                    break
+                }
+                replace_cell $name $slower
+                set new_slack [hold_slack $endpoint]
+                set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+                if {$new_slack <= $slack || $setup < $setup_ps || [limit_violations] > $limits} {
+                    replace_cell $name $master
+                    break
+                }
+                lappend swaps [list $mode $name $master $slower $endpoint $slack $new_slack]
+                set slack $new_slack
+            }
+            if {$slack >= $margin_ps} {
+                break
+            }
+        }
+    }
+}
+
+foreach mode {func shift} {
+    read_constraints $mode
+    dict set after $mode [timing_figures]
+}
+
+# ----------------------------------------------------------------------------
+# Report and database
+# ----------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/5_5_eco_vt.rpt w]
+puts $report "Worst slack (ps), extracted, before and after the Vt swaps"
+puts $report ""
+puts $report [format "%-6s %-6s %10s %10s %10s %10s" mode corner "setup" "hold" "setup" "hold"]
+foreach mode {func shift} {
+    foreach corner $::env(CORNERS) {
+        puts $report [format "%-6s %-6s %10.1f %10.1f %10.1f %10.1f" $mode $corner \
+            [dict get $before $mode $corner setup] [dict get $before $mode $corner hold] \
+            [dict get $after $mode $corner setup] [dict get $after $mode $corner hold]]
+    }
+}
+puts $report ""
+puts $report [format "%-34s %8d" "cells swapped" [llength $swaps]]
+puts $report ""
+puts $report "Swaps (hold slack of the endpoint at FF, ps, before and after)"
+foreach swap $swaps {
+    lassign $swap mode name master slower endpoint slack new_slack
+    puts $report [format "  %-5s %-50s %-26s %-26s %7.1f %7.1f  %s" \
+        $mode $name $master $slower $slack $new_slack $endpoint]
+}
+close $report
+
+utl::info FLW 960 "eco_vt: [llength $swaps] swaps"
+
+write_db $::env(RESULTS_DIR)/5_5_eco_vt.tmp.odb
+exec cp $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
+file rename -force $::env(RESULTS_DIR)/5_5_eco_vt.tmp.odb $::env(RESULTS_DIR)/5_5_eco_vt.odb
