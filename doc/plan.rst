@@ -973,3 +973,41 @@ func mode falls on a clk_core rising edge, so the hop from the latch to the
 next scan input is timed for hold at that edge. The flow adds buffers after
 each lockup latch until the hop meets the hold margin with 20 ps to spare,
 because the repair leaves latch outputs alone.
+
+15. Timing Closure
+==================
+
+Hold is closed to 15 ps of slack at FF over the 8 ps uncertainty, in func
+and shift. The margin covers flat timing at the chip level, where the
+chip's own extraction and wires over the macro change the parasitics, and
+the difference between the flow's extraction and the sign-off's. Setup is
+closed to zero slack at SS with 5% OCV, since the 30 ps uncertainty already
+holds the tree's share.
+
+The repair after global routing works on estimated wires and reaches the
+margin there, and extraction of the routed design takes about 14 ps off
+the worst hold endpoint at FF (15.0 to 1.4 ps in run 10). The ECO stage
+therefore repairs once more on extracted wires, in three steps.
+
+.. table:: ECO steps
+
+   ====================  ======================================================
+   Step                  Action
+   ====================  ======================================================
+   Repair                Extraction in a session of its own, then slew,
+                         capacitance, setup by sizing and hold by buffers, to
+                         the margin, with every unchanged cell held in place
+   Routing               Only the changed nets are routed again. A pin that
+                         the router finds without access point has its net
+                         opened too, and the route is repeated.
+   Vt                    Endpoints still under the margin after the route take
+                         a slower Vt variant of the cells on their worst path,
+                         launching register first. The variants differ only in
+                         their implant layers, so no wire changes.
+   ====================  ======================================================
+
+The router reads a routed database in a session of its own with about 315
+spacing markers on M1 and M2 that the routing session itself did not
+report (runs, record 12). The ECO stage therefore reports its markers on
+the nets that it routed apart from the rest, and the sign-off's routing
+check and DRC judge the result.

@@ -43,4 +43,9 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         design, views                                                    FF             router   402 ECO hold buffers; all
                                                                                         markers  own checks pass; signoff
                                                                                                  routing and DRC pass
+   12   Incremental ECO     560afa2  sign-off      +114.9      0         +14.1 ps at    376      7,779 um2 of cells, 55.7%;
+        route, Vt swaps                                                  FF             router   790 nets routed again, 21
+                                                                                        markers  flops LVT to RVT; SIGNOFF
+                                                                                        (315     PASS, all own checks pass
+                                                                                        before)
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================
