@@ -176,10 +176,14 @@ $(RESULTS)/5_4_eco.odb: $(KEYS)/eco
 	test -f $@
 
 # Hold left after the ECO route, by slower Vt variants of the same cells
-# (flow/eco_vt.tcl). No wire changes.
+# (flow/eco_vt.tcl), with FF loaded alone; then setup with SS alone. No
+# wire changes.
 $(RESULTS)/5_5_eco_vt.odb: $(KEYS)/eco_vt
 	rm -f $(RESULTS)/5_5_*
-	$(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
+	ECO_VT_STEP=swap $(ORFS) CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_vt run
+	ECO_VT_STEP=check $(ORFS) CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_vt_check run
 	test -f $@
 
 # Final database, extraction and reports, then the stream. The platform has

@@ -2,16 +2,27 @@
 # eco_vt.tcl : hold left after the ECO route, by slower Vt variants
 # ============================================================================
 
+# The stage runs twice. ECO_VT_STEP=swap loads FF alone, as sign-off times
+# hold: the SDC takes the port budgets from the register nearest the mean
+# clock arrival at every loaded corner, and with SS loaded too a sample
+# input read 1.3 ps better than at FF alone (runs, record 12).
+# ECO_VT_STEP=check then loads SS alone and holds setup to its margin.
+set step $::env(ECO_VT_STEP)
+set swapped $::env(RESULTS_DIR)/5_5_eco_vt.tmp.odb
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+if {$step eq "swap"} {
+    load_design 5_4_eco.odb 5_4_eco.sdc
+} else {
+    load_design [file tail $swapped] 5_4_eco.sdc
+}
 
 set margin_ps $::env(ECO_HOLD_MARGIN)
 set setup_ps  $::env(SETUP_SLACK_MARGIN)
+set corner    [lindex $::env(CORNERS) 0]
 
 # The ECO stage's extraction of this database
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
+read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 
 proc read_constraints {mode} {
     set ::env(SIGNOFF_MODE) $mode
@@ -19,14 +30,8 @@ proc read_constraints {mode} {
     uplevel #0 [list source $::env(SANTOLINA_SDC)]
 }
 
-proc timing_figures {} {
-    set figures {}
-    foreach corner $::env(CORNERS) {
-        set scene [sta::find_scene $corner]
-        dict set figures $corner setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
-        dict set figures $corner hold  [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-    }
-    return $figures
+proc worst_ps {side} {
+    return [expr {1e12 * [sta::worst_slack_cmd $side]}]
 }
 
 proc limit_violations {} {
@@ -46,7 +51,7 @@ proc slower_variant {master} {
 }
 
 proc hold_slack {pin} {
-    set paths [find_timing_paths -to $pin -path_delay min -scenes fast -endpoint_path_count 1]
+    set paths [find_timing_paths -to $pin -path_delay min -endpoint_path_count 1]
     if {[llength $paths] == 0} {
         return 1e9
     }
@@ -54,28 +59,55 @@ proc hold_slack {pin} {
 }
 
 # ----------------------------------------------------------------------------
-# Swaps
+# Setup at SS
+# ----------------------------------------------------------------------------
+
+if {$step eq "check"} {
+    set report [open $::env(REPORTS_DIR)/5_5_eco_vt.rpt a]
+    puts $report ""
+    puts $report "Worst setup slack (ps) at SS after the swaps, margin $setup_ps"
+    set failed {}
+    foreach mode {func shift} {
+        read_constraints $mode
+        set setup [worst_ps max]
+        puts $report [format "  %-6s %10.1f" $mode $setup]
+        if {$setup < $setup_ps} {
+            lappend failed $mode
+        }
+    }
+    close $report
+    if {[llength $failed] > 0} {
+        error "eco_vt: setup under its margin at SS in [join $failed {, }]"
+    }
+    exec cp $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
+    file rename -force $swapped $::env(RESULTS_DIR)/5_5_eco_vt.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Swaps at FF
 # ----------------------------------------------------------------------------
 
 # The three Vt variants of a cell differ only in their implant layers (the
 # LEF obstructions on the Vt layers), so a swap keeps every pin and wire and
-# needs no routing. Each cell of an endpoint's worst path at FF, from its
+# needs no routing. Each cell of an endpoint's worst path, from its
 # launching register on, takes the next slower variant until the endpoint
-# meets the margin. A swap that costs setup below its margin in the mode
-# being repaired, or adds a slew or capacitance violation, is taken back.
+# meets the margin. A swap that does not help, or adds a slew or
+# capacitance violation, is taken back. Setup is held at SS in the check
+# step that follows.
 set before [dict create]
 set after  [dict create]
 set swaps  {}
 foreach mode {func shift} {
     read_constraints $mode
-    dict set before $mode [timing_figures]
+    dict set before $mode [worst_ps min]
 }
 
 foreach mode {func shift} {
     read_constraints $mode
     set limits [limit_violations]
     set endpoints {}
-    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 \
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000 \
                      -endpoint_path_count 1 -slack_max $margin_ps] {
         lappend endpoints [get_full_name [get_property $end endpoint]]
     }
@@ -84,8 +116,7 @@ foreach mode {func shift} {
     # timing graph's edges around the cell.
     foreach endpoint $endpoints {
         set slack [hold_slack $endpoint]
-        set end [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast \
-                             -endpoint_path_count 1] 0]
+        set end [lindex [find_timing_paths -to $endpoint -path_delay min -endpoint_path_count 1] 0]
         set cells {}
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
@@ -107,8 +138,7 @@ foreach mode {func shift} {
                 }
                 replace_cell $name $slower
                 set new_slack [hold_slack $endpoint]
-                set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-                if {$new_slack <= $slack || $setup < $setup_ps || [limit_violations] > $limits} {
+                if {$new_slack <= $slack || [limit_violations] > $limits} {
                     replace_cell $name $master
                     break
                 }
@@ -124,7 +154,7 @@ foreach mode {func shift} {
 
 foreach mode {func shift} {
     read_constraints $mode
-    dict set after $mode [timing_figures]
+    dict set after $mode [worst_ps min]
 }
 
 # ----------------------------------------------------------------------------
@@ -132,15 +162,10 @@ foreach mode {func shift} {
 # ----------------------------------------------------------------------------
 
 set report [open $::env(REPORTS_DIR)/5_5_eco_vt.rpt w]
-puts $report "Worst slack (ps), extracted, before and after the Vt swaps"
+puts $report "Worst hold slack (ps) at FF, extracted, before and after the swaps"
 puts $report ""
-puts $report [format "%-6s %-6s %10s %10s %10s %10s" mode corner "setup" "hold" "setup" "hold"]
 foreach mode {func shift} {
-    foreach corner $::env(CORNERS) {
-        puts $report [format "%-6s %-6s %10.1f %10.1f %10.1f %10.1f" $mode $corner \
-            [dict get $before $mode $corner setup] [dict get $before $mode $corner hold] \
-            [dict get $after $mode $corner setup] [dict get $after $mode $corner hold]]
-    }
+    puts $report [format "  %-6s %10.1f %10.1f" $mode [dict get $before $mode] [dict get $after $mode]]
 }
 puts $report ""
 puts $report [format "%-34s %8d" "cells swapped" [llength $swaps]]
@@ -155,6 +180,4 @@ close $report
 
 utl::info FLW 960 "eco_vt: [llength $swaps] swaps"
 
-write_db $::env(RESULTS_DIR)/5_5_eco_vt.tmp.odb
-exec cp $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
-file rename -force $::env(RESULTS_DIR)/5_5_eco_vt.tmp.odb $::env(RESULTS_DIR)/5_5_eco_vt.odb
+write_db $swapped
