@@ -11,6 +11,11 @@ rebuilt those stages from an empty build folder during this run: its
 through the same marker counts (11,077, 1,094, 582, 10, 1, 0). Slacks
 below are worst slacks with 5% OCV, in ps.
 
+.. figure:: 12_final.png
+
+   Final layout of run 12 by unit (``scripts/layout_picture.py`` on
+   6_final.def).
+
 Router markers before any change
 ================================
 
@@ -143,12 +148,19 @@ routing check, which runs the router's DRC engine over the whole die, and
 the trace of the GDS to every pin both find 0 shorts.
 
 Hold at FF misses the plan's 15 ps by 0.9 ps on one sample input, which
-the flow's own timing reads at 15.0 ps or more. The port budgets are taken
-from the register nearest the mean clock arrival at every loaded corner.
-The flow times SS and FF in one session and so picks another register than
-``signoff``, which times FF alone, and the sample input's budget differs
-by about 1 ps. The path's port buffer (input260) is LVT and could take the
-swap. The Vt stage must time its hold endpoints with FF alone to see it.
+the flow's own timing reads at 15.0 ps or more. The SDC takes the port
+budgets from the register nearest the mean clock arrival at every loaded
+corner, and the flow times SS and FF in one session. Two openroad sessions
+on the final database and its SPEF, with flow/santolina.sdc read after the
+parasitics, show the difference::
+
+   corners loaded   clk_core reference register      hold slack (ps)
+   FF               u_engine.engine_wdata[54]_reg    14.13
+   SS and FF        u_engine.product_a[84]_reg       15.40
+
+``signoff`` times FF alone and reads 14.1 ps. The path's port buffer
+(input260) is LVT and could take the swap, so the Vt stage must time its
+hold endpoints with FF alone, which run 13 does.
 
 .. table:: Own checks on the final database, netlist and views, run 12
 
