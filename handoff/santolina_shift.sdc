@@ -1,6 +1,6 @@
 # santolina_shift.sdc : hand-off view of santolina
 # Generator : make views (flow/views.tcl)
-# Commit    : 38e5e48dbc75b4ed103e4c239ae58b8cbab10215
+# Commit    : 7d985621fc396ce95a6103b0a8e5f30c0a659e68
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
