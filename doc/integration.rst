@@ -65,7 +65,7 @@ origin. Its origin then lies at (14.44 + 43.2 i, 28.08 + 43.2 j) um from
 a VDD bump centre, with i + j even, and its straps continue an M9 grid of
 21.6 um whose VDD straps are centred 8.16 um east of the origin.
 
-The four-path trial (runs, record 11) places the four copies in a column,
+The four-path trial (runs, records 11 and 12) places the four copies in a column,
 one per path, at a pitch of 129.6 um, three bump rows. Three rows would
 swap VDD and VSS under every other copy, so the copies of paths 1 and 3
 stand one bump pitch east of those of paths 0 and 2. That leaves 12.96 um
@@ -98,20 +98,20 @@ root makes up for its smaller tree (plan, section 14), so the chip can
 drive the two pins from points of equal delay. In run 09, before the
 chain, the insertion delay was 259.3 ps on clk_core and 89.9 ps on clk_cfg
 at SS (runs, record 09). With the chain, the
-routed tree of run 11 has a mean insertion delay of 268.7 ps on clk_core
-and 271.0 ps on clk_cfg at SS (``scripts/clock_tree.tcl``, runs, record
-11). The Liberty models of that run carry the latencies as clock tree
+routed tree of run 13 has a mean insertion delay of 268.7 ps on clk_core
+and 271.5 ps on clk_cfg at SS (``scripts/clock_tree.tcl``, runs, record
+13). The Liberty models of that run, committed in handoff/, carry the latencies as clock tree
 paths, minimum and maximum over rise and fall, as listed below.
 
-.. table:: Clock pin latencies in the Liberty models, run 11
+.. table:: Clock pin latencies in the Liberty models, run 13
 
    ========  ======  ===================  ===================
    Clock     Corner  Minimum (ps)         Maximum (ps)
    ========  ======  ===================  ===================
-   clk_core  SS      217.8                317.1
-   clk_core  FF      153.4                204.2
-   clk_cfg   SS      261.0                315.7
-   clk_cfg   FF      159.9                180.1
+   clk_core  SS      218.0                317.9
+   clk_core  FF      154.1                205.2
+   clk_cfg   SS      261.4                316.4
+   clk_cfg   FF      160.0                180.6
    ========  ======  ===================  ===================
 
 The chip's clock tree should balance the macro's clock pins against the
@@ -150,7 +150,7 @@ Scan uses 16 chains from scan_in[k] to scan_out[k] at 100 MHz with scan_en
 held high and both clocks pulsed. The scan flip-flops have only an
 inverting output, so each chain inverts once per flip-flop (plan, section
 10.5). Every clock gate passes the clock while scan_en is high. In the
-final netlist of run 11 the chains hold 402 or 403 of the 6,434 scan
+final netlist of run 13 the chains hold 402 or 403 of the 6,434 scan
 flip-flops each, and the shift simulation of that netlist
 (``scripts/scan_flush.py``) passes every chain.
 
@@ -171,16 +171,16 @@ func constraints only, so the trial does not time the scan hops.
 
 At full load (the workload at TT in func) the macro draws 29.21 mW: 16.42
 mW in the standard cells and 12.79 mW in the six SRAMs, whose power is the
-specification's statement, not a model (``signoff`` power, run 11). In the
-TDD idle state the standard cells draw 1.499 mW, 9.1% of full load, and
+specification's statement, not a model (``signoff`` power, run 13). In the
+TDD idle state the standard cells draw 1.500 mW, 9.1% of full load, and
 the macro 9.87 mW with the SRAMs' stated power (``scripts/idle_power.sh``,
-run 11). All are estimates at TT.
+run 13). All are estimates at TT.
 
 The static drop inside the macro is judged at the workload's power plus
 1.5 mW for each capture buffer and statistics set and 0.8 mW for the matrix
 and coefficient memories, fed at the 18 points a rail on the M9 straps that
-model the chip's bumps (section 2). Run 11 gives 2.878% on VDD and
-2.642% on VSS. The drop of the chip's grid adds to it, so the chip's grid
+model the chip's bumps (section 2). Run 13 gives 2.877% on VDD and
+2.643% on VSS. The drop of the chip's grid adds to it, so the chip's grid
 may add at most 0.12 points on VDD and 0.36 points on VSS before the 3%
 limit. The macro holds about 34 pF of decap cells (plan, section 13.2); the
 estimated dynamic drop at the clk_core edge exceeds 5% of the supply with

@@ -48,4 +48,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
                                                                                         markers  flops LVT to RVT; SIGNOFF
                                                                                         (315     PASS, all own checks pass
                                                                                         before)
+   13   Vt stage at FF      7b0f03d  sign-off,     +114.9      0         +15.0 ps at    376      7,779 um2 of cells, 55.7%;
+        alone, views,                clean clone                         FF             router   23 swaps; clean clone equal
+        release                                                                         markers  to the work tree; see record
+                                                                                                 13 for the verdicts
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

@@ -10,11 +10,11 @@ santolina,core_area_um2,18960.1
 santolina,die_area_um2,20193.2
 santolina,excepted_endpoints,8
 santolina,exceptions,5
-santolina,hold_slack_ns,0.010288
+santolina,hold_slack_ns,0.015003
 santolina,max_delays_ns,0.5
 santolina,period_ns,1
-santolina,power_mw,29.2078
-santolina,setup_slack_ns,0.114992
+santolina,power_mw,29.2081
+santolina,setup_slack_ns,0.114851
 santolina,synth_cells,48085
 santolina,timed_endpoints,26814
-santolina,wire_length_um,248190
+santolina,wire_length_um,248150
