@@ -65,7 +65,48 @@ if {$model} {
 # ----------------------------------------------------------------------------
 
 if {!$model} {
-    write_sdc -no_timestamp $out/santolina_$mode.sdc
+    write_sdc -no_timestamp $out/santolina_$mode.sdc.raw
+
+    # write_sdc writes the cell derates of the SRAM libraries in the order
+    # of a hash table, which differs from one session to the next. They
+    # stand in one block; it is sorted by library cell, early before late,
+    # so that a rebuilt view equals the committed one.
+    set stream [open $out/santolina_$mode.sdc.raw]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set first -1
+    set last -1
+    set index 0
+    foreach line $lines {
+        if {[string match {set_timing_derate -cell_delay *} $line]} {
+            if {$first < 0} {
+                set first $index
+            } elseif {$last != $index - 1} {
+                error "views.tcl: the cell derates of the $mode constraints are not one block"
+            }
+            set last $index
+        }
+        incr index
+    }
+    if {$first < 0} {
+        error "views.tcl: no cell derates in the $mode constraints"
+    }
+    set keyed {}
+    foreach line [lrange $lines $first $last] {
+        if {![regexp {^set_timing_derate -cell_delay -(early|late) \S+ \[get_lib_cells \{(\S+)\}\]$} $line -> edge cell]} {
+            error "views.tcl: unparsed cell derate '$line'"
+        }
+        lappend keyed [list $cell $edge $line]
+    }
+    set sorted {}
+    foreach item [lsort -index 0 [lsort -index 1 $keyed]] {
+        lappend sorted [lindex $item 2]
+    }
+    set lines [lreplace $lines $first $last {*}$sorted]
+    set stream [open $out/santolina_$mode.sdc w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+    file delete $out/santolina_$mode.sdc.raw
     exit
 }
 
