@@ -1,6 +1,6 @@
 # santolina.lef : hand-off view of santolina
 # Generator : make views (flow/views.tcl)
-# Commit    : 7d985621fc396ce95a6103b0a8e5f30c0a659e68
+# Commit    : bd3fc33089f8f1d5ff8d6b2c5032d47e7cea987f
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
