@@ -92,7 +92,8 @@ starts, before its acknowledge has returned, keeps its effect.
    matrix window
    Write to a TAP register or CMD.COMMIT while an update   write
    runs, that is while STATUS.UPDATE or STATUS.SOLVE is
-   set (section 4.4)
+   set (section 4.4), or in the clock in which the
+   engine starts one (section 4.3)
    Access to a core resource during a core reset, or       read, write
    pending when one starts
    ======================================================  ===========
@@ -178,6 +179,14 @@ earliest start after a solver commit does, so the first block of the
 update holds only words filtered with the new taps (plan, section 7). The write is answered after the START. While an update
 runs, a write with COMMIT gets SLVERR and has no effect, its START
 included.
+
+The same holds in the clock in which the engine starts an update, before
+STATUS can show it. With CTRL.LOOP and RX_EN set, the engine starts the
+next update in the clock after the previous one ends, so a COMMIT or TAP
+write never reaches an idle engine and is always answered with SLVERR. To
+commit taps by software in loop mode, clear CTRL.LOOP, wait until STATUS
+bits 1:0 read 0, and write the COMMIT, alone or with START, before setting
+LOOP again.
 
 4.4 STATUS
 ----------
@@ -266,7 +275,9 @@ listed below.
                                        update. Clearing RX_EN parks the update
                                        unless it is solving, and setting RX_EN
                                        again resumes it (plan, section 10.4).
-                                       TAP and CMD.COMMIT writes get SLVERR
+                                       TAP and CMD.COMMIT writes get SLVERR,
+                                       also in the clock in which an update
+                                       starts (section 4.3)
    AXI write and read at once          The write is taken first
    START while an update runs          Dropped and answered OKAY, also while it is
                                        parked, solving or settling. STATUS shows

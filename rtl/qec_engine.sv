@@ -313,8 +313,12 @@ module qec_engine
   // clocks after it included. A start is dropped in those clocks, so STATUS
   // must not read idle there.
   assign update_active = busy && !solve_active;
-  assign update_running = busy;
   assign update_parked = parked;
+
+  // TAP and COMMIT writes are refused from the start clock on. A commit
+  // taken in that clock would switch the taps one clock after the capture
+  // is armed, and in loop mode that clock follows every update.
+  assign update_running = busy || start_update;
 
   // Sweep gate enable. The always-on enable logic wakes a parked update
   // when receive is enabled again.
