@@ -194,9 +194,10 @@ was fixed in the constraints, and the last two held.
 ==================================
 
 A review of the signed-off design and its records (runs, record 09) gave
-the cases below. Each was tested against the RTL of that run. The first
-and the fourth failed and were fixed, the second and the third held, and
-the last three concern the testbench and its coverage.
+the cases below. R16 to R22 were tested against the RTL of that run, and
+R23 was found by reading the RTL and then tested. R16, R19 and R23 failed
+and were fixed, R17 and R18 held, and R20 to R22 concern the testbench and
+its coverage.
 
 .. list-table:: Findings on the signed-off design
    :header-rows: 1
@@ -276,9 +277,24 @@ the last three concern the testbench and its coverage.
      - The reference model checks the range of every accumulated value in
        its statistics step.
    * - R23
-     - With CTRL.LOOP set, a COMMIT written alone in the single idle clock
-       between two loop updates is accepted, and the next loop update can
-       capture up to 5 words filtered with the earlier taps.
+     - With CTRL.LOOP set, a COMMIT written alone that reached the core in
+       the one idle clock between two loop updates was answered OKAY. The
+       next loop update then took its first block from the 64-word boundary
+       before the first new-tap word, which held up to 6 words filtered with
+       the earlier taps.
      - low
-     - Open, found by reading the RTL. Not tested.
-     - None.
+     - TAP and CMD.COMMIT writes are also refused with SLVERR in the clock
+       in which the engine starts an update (interface, section 4.3). The
+       engine's running flag now covers that clock, so in loop mode a
+       COMMIT written alone never reaches an idle engine. Software clears
+       LOOP and waits for an idle STATUS before it commits.
+     - Bench run loop_commit, case commit_window. A COMMIT alone is swept
+       one clk_cfg cycle at a time, in both clk_cfg phases of the stream,
+       over the end of a loop update as UPDATE_COUNT shows it, less the
+       write delay, with 4 cycles of margin on each side. In the sign-off
+       bench run that is 324 to 341 clk_core cycles after the last word of
+       the update. Every COMMIT must be answered SLVERR and leave the taps
+       unchanged. It failed on the earlier RTL, where the COMMIT at 335
+       cycles was answered OKAY. Repeated with the boundary 1 to 6 words
+       before the first new-tap word, the next update then matched the
+       reference model's result for a first block at that boundary.

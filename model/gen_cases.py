@@ -28,8 +28,8 @@ WORKLOAD_BANDS = [3, 12, 23]
 WORKLOAD_GAIN = 1.03
 WORKLOAD_PHASE = 2.0
 
-Case = namedtuple("Case", "name words taps matrices updates gaps loop_starts commit_taps commit_word",
-                  defaults=((), (), (), None))
+Case = namedtuple("Case", "name words taps matrices updates gaps loop_starts commit_taps commit_word "
+                  "window_taps", defaults=((), (), (), None, ()))
 
 # ============================================================================
 # Signals
@@ -403,7 +403,47 @@ def commit_start():
                 commit_word=first_new_word)
 
 
-RUNS = [workload, multiblock, bands1, saturation, rx_gap, loop_commit, config_hold, commit_start]
+WINDOW_CANDIDATES = 8
+EARLIER_WORDS = 7
+
+
+def commit_window():
+    """New taps committed by software in the idle clock between two loop updates.
+
+    The first update starts at word 128 with the file's taps and without
+    COMMIT_EN, so the window taps stay in the shadow until CMD.COMMIT. The
+    loop update that follows starts at a word that depends on when the
+    commit lands, so its results are given for every candidate start word,
+    once with the window taps only and once for each count of 1 to 7 words
+    at its start that still carry the earlier taps.
+    """
+    rng = random.Random(1009)
+    taps = [(rng.randint(-60, 60), rng.randint(-60, 60)) for _ in range(qm.TAPS)]
+    window_taps = [(rng.randint(-200, 200), rng.randint(-200, 200)) for _ in range(qm.TAPS)]
+    first = qm.Update(start_word=128, bands=1, average_log2=0, step=0, commit_enable=0, matrix=0)
+    earliest = qm.next_boundary(qm.update_end_word(first) + 1)
+    starts = [earliest + qm.BOUNDARY_WORDS * i for i in range(WINDOW_CANDIDATES)]
+    second = first._replace(start_word=starts[0])
+    total = stream_length(second._replace(start_word=starts[-1]))
+
+    words = quantize(receive(varied_tones(rng, total, 1), 1.04, 2.5, 3.0, rng))
+    return Case("commit_window", words, taps, [], [first, second], (), starts,
+                window_taps=window_taps)
+
+
+def earlier_results(case, start):
+    """Loop update at start whose first 1 to 7 words were filtered with the earlier taps."""
+    update = case.updates[-1]._replace(start_word=start)
+    results = []
+    for count in range(1, EARLIER_WORDS + 1):
+        output = qm.fir_words(case.words, [(0, case.taps), (start + count, case.window_taps)])
+        blocks = qm.capture_blocks(output, start, qm.update_blocks(update))
+        results.append(qm.run_update(blocks, update, case.window_taps, None))
+    return results
+
+
+RUNS = [workload, multiblock, bands1, saturation, rx_gap, loop_commit, config_hold, commit_start,
+        commit_window]
 
 # ============================================================================
 # Contract checks
@@ -420,7 +460,7 @@ def check_case(case):
         if i + 1 < len(updates) and not follows_loop and \
                 updates[i + 1].start_word < next_start(update, gaps):
             raise ValueError(f"{case.name}: update {i + 1} starts too early")
-        if update.matrix >= len(case.matrices):
+        if update.commit_enable and update.matrix >= len(case.matrices):
             raise ValueError(f"{case.name}: update {i} names a missing matrix")
     last = updates[-1]
     if case.loop_starts:
@@ -451,7 +491,7 @@ def case_results(case):
     if not case.loop_starts:
         return qm.run_updates(case.words, update_taps(case), case.matrices, case.updates, case.gaps)
     results = qm.run_updates(case.words, case.taps, case.matrices, case.updates[:-1], case.gaps)
-    taps = results[-1].taps
+    taps = case.window_taps or results[-1].taps
     candidates = {}
     for start in case.loop_starts:
         update = case.updates[-1]._replace(start_word=start)
@@ -480,6 +520,9 @@ def write_case(case, results, folder):
         lines = [f"# {GENERATED}: boundary word, first word filtered with the committed taps",
                  f"{boundary} {case.commit_word}"]
         (folder / "commit.txt").write_text("\n".join(lines) + "\n")
+    if case.window_taps:
+        hex_file(folder / "taps_window.hex",
+                 [f"{qm.tap_write_value(tap):08x}" for tap in case.window_taps])
     for m, words in enumerate(case.matrices):
         hex_file(folder / f"matrix_{m}.hex", [f"{word:08x}" for word in words])
 
@@ -501,13 +544,18 @@ def write_case(case, results, folder):
             (folder / f"starts_{u}.txt").write_text("\n".join(lines) + "\n")
             for start, candidate in result.items():
                 expect_file(folder / f"expect_{u}_{start}.hex", candidate)
+                if case.window_taps:
+                    expect_file(folder / f"earlier_{u}_{start}.hex", *earlier_results(case, start))
         else:
             expect_file(folder / f"expect_{u}.hex", result)
 
 
-def expect_file(path, result):
-    hex_file(path, [f"{qm.coefficient_entry(c):016x}" for c in result.coefs]
-             + [f"{qm.tap_read_value(tap):08x}" for tap in result.taps])
+def expect_file(path, *results):
+    lines = []
+    for result in results:
+        lines += [f"{qm.coefficient_entry(c):016x}" for c in result.coefs]
+        lines += [f"{qm.tap_read_value(tap):08x}" for tap in result.taps]
+    hex_file(path, lines)
 
 
 def generate(target):

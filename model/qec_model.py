@@ -483,7 +483,8 @@ def run_updates(words, taps, matrices, updates, gaps=()):
     results = []
     for update in updates:
         blocks = gather_blocks(x, taps, block_starts(update, gaps), gaps)
-        result = run_update(blocks, update, taps, matrices[update.matrix])
+        matrix = matrices[update.matrix] if update.commit_enable else None
+        result = run_update(blocks, update, taps, matrix)
         taps = result.taps
         results.append(result)
     return results

@@ -1682,6 +1682,326 @@ module santolina_tb;
     endtask
 
     // ==========================================================================
+    // commit_window
+    // ==========================================================================
+
+    // In loop mode the engine is idle for one clock between two updates and
+    // starts the next one in the clock after. A COMMIT written alone must be
+    // refused in every clock, the idle clock included. Every trial starts from
+    // a core reset, so that update 0 and the clocks after its last block
+    // repeat exactly, and writes COMMIT a given number of clk_core cycles
+    // after the last word of update 0 was driven.
+    localparam int WINDOW_PAUSE_MIN   = 8;
+    localparam int WINDOW_MARGIN      = 4;
+    localparam int WINDOW_EARLIER_MAX = 7;
+
+    string   window_dir;
+    tapset_t window_old_taps;
+    tapset_t window_new_taps;
+    int      window_first_word;
+    int      window_last_word;
+    int      window_delay;
+    int      cfg_parity;
+
+    function int modulo(int value, int base);
+      return ((value % base) + base) % base;
+    endfunction
+
+    function tapset_t read_tap_file(string path);
+      hex_words_t words;
+      tapset_t    t;
+      words = read_hex(path);
+      if (words.size() != taps) abort($sformatf("%s holds %0d taps, ID says %0d", path, words.size(), taps));
+      t = '0;
+      foreach (words[k]) t[20*k +: 20] = {words[k][25:16], words[k][9:0]};
+      return t;
+    endfunction
+
+    // File taps active, window taps in the shadow, and update 0 started at its
+    // start word, with LOOP set during its capture when asked. The stream runs
+    // from word 0 without a gap and stops after the last word of update 0.
+    task window_begin(int phase, bit loop, output longint last_cycle);
+      stream_mode = STREAM_IDLE;
+      reg_write(CTRL_ADDR, RX_EN);
+      core_reset(8);
+      write_shadow(window_old_taps);
+      commit_taps(window_old_taps);
+      write_shadow(window_new_taps);
+
+      // Phase 1 starts the stream one clk_core cycle later
+      stimulus_next    = 0;
+      stimulus_hold    = window_last_word + 1;
+      file_first_cycle = -1;
+      file_last_cycle  = -1;
+      cfg_align();
+      if (phase != 0) core_wait(1);
+      stream_mode = STREAM_FILE;
+
+      // Update 0, and LOOP during its capture
+      cfg_align();
+      while (stream_index + 2 < window_first_word - 46) cfg_wait(1);
+      reg_write(CMD_ADDR, START);
+      if (last_w_index < window_first_word - 48 || last_w_index > window_first_word - 24)
+        fail($sformatf("commit_window: START taken at word %0d, outside %0d to %0d", last_w_index,
+                       window_first_word - 48, window_first_word - 24));
+      if (loop) reg_write(CTRL_ADDR, RX_EN | LOOP);
+      last_cycle = file_first_cycle + longint'(window_last_word);
+    endtask
+
+    // The stream resumes after pause cycles without a valid word. This moves
+    // the word index against the clocks of the update, which the pause does
+    // not change once the last block is captured.
+    task window_resume(longint last_cycle, int pause);
+      if (cycle >= last_cycle + longint'(pause))
+        abort($sformatf("commit_window: cycle %0d, too late for a pause of %0d after cycle %0d", cycle,
+                        pause, last_cycle));
+      while (cycle < last_cycle + longint'(pause)) core_wait(1);
+      if (stimulus_next != window_last_word + 1 || file_last_cycle != last_cycle)
+        abort($sformatf("commit_window: stream not held after word %0d in cycle %0d", window_last_word,
+                        last_cycle));
+      stimulus_hold = 32'h7FFF_FFFF;
+    endtask
+
+    // COMMIT alone at a clk_cfg drive point near last_cycle + request. The
+    // pause puts a 64-word boundary lead words before the first word that the
+    // commit reaches, so a block started at that boundary would hold lead
+    // words filtered with the earlier taps.
+    task window_trial(int phase, int request, int lead, output int offset, output logic [1:0] resp,
+                      output int switch_word);
+      tapset_t t;
+      longint  last_cycle, issue;
+      int      pause;
+
+      window_begin(phase, 1'b1, last_cycle);
+      issue = last_cycle + longint'(request);
+      if (int'(issue % 2) != cfg_parity) issue++;
+      offset = int'(issue - last_cycle);
+      pause  = WINDOW_PAUSE_MIN + modulo(window_last_word + offset + window_delay - WINDOW_PAUSE_MIN - lead, 64);
+      if (offset < pause + 16)
+        abort($sformatf("commit_window: offset %0d leaves no room for a pause of %0d", offset, pause));
+      window_resume(last_cycle, pause);
+
+      // COMMIT alone
+      cfg_align();
+      while (cycle < issue) cfg_wait(1);
+      if (cycle != issue) abort($sformatf("commit_window: COMMIT issued in cycle %0d, not %0d", cycle, issue));
+      sb_hold();
+      axi_write(CMD_ADDR, COMMIT, 4'hF, resp, 0, 0);
+      settle_taps(t);
+
+      switch_word = -1;
+      if (resp == OKAY) begin
+        if (t !== window_new_taps)
+          fail($sformatf("commit_window: taps 0x%020h after a COMMIT answered OKAY, expected 0x%020h",
+                         t, window_new_taps));
+        if (last_old_word < 0 || first_new_word < 0)
+          fail("commit_window: the accepted commit is not visible in the output words");
+        else
+          switch_word = last_old_word + 1;
+      end else if (resp == SLVERR) begin
+        if (t !== window_old_taps)
+          fail($sformatf("commit_window: taps 0x%020h after a COMMIT answered SLVERR, expected 0x%020h",
+                         t, window_old_taps));
+      end else begin
+        fail($sformatf("commit_window: COMMIT answered %b", resp));
+      end
+    endtask
+
+    // Diagnosis of a COMMIT that was taken. The loop update after it must take
+    // its first block from the first 64-word boundary at or after the first
+    // new-tap word, and a result that matches a block with earlier-tap words
+    // names them.
+    task window_check(int offset, int lead, int switch_word);
+      string       path;
+      hex_words_t  expect_words, earlier_words, one;
+      logic [63:0] coefs [32];
+      logic [31:0] status;
+      tapset_t     t;
+      int          start, boundary, size, matched;
+
+      if (modulo(switch_word, 64) != lead)
+        fail($sformatf("commit_window: new taps from word %0d, not %0d words after a 64-word boundary",
+                       switch_word, lead));
+
+      // Loop update after the commit, and no update after it
+      reg_write(CTRL_ADDR, RX_EN);
+      wait_update_count(2, update_cycles_max(0, 0));
+      read_status(status);
+      if (status != STATUS_SET_VALID)
+        fail($sformatf("commit_window: STATUS 0x%08h after the loop update", status));
+      read_taps(t);
+      for (int j = 0; j < 32; j++) read_coefficient(j, coefs[j]);
+
+      size  = 32 + taps;
+      start = (switch_word + 63) / 64 * 64;
+      path  = $sformatf("%s/expect_1_%0d.hex", window_dir, start);
+      if (!file_exists(path)) abort($sformatf("commit_window: no model result %s", path));
+      expect_words = read_hex(path);
+      if (expect_words.size() != size) abort($sformatf("%s holds %0d lines", path, expect_words.size()));
+      if (result_mismatches(expect_words, coefs, t) == 0) begin
+        $display("santolina_tb: commit_window, offset %0d, new taps from word %0d, first block at word %0d",
+                 offset, switch_word, start);
+        return;
+      end
+
+      // Earlier-tap words at the boundary before the switch
+      boundary = switch_word / 64 * 64;
+      matched  = 0;
+      path     = $sformatf("%s/earlier_1_%0d.hex", window_dir, boundary);
+      if (file_exists(path)) begin
+        earlier_words = read_hex(path);
+        if (earlier_words.size() != WINDOW_EARLIER_MAX * size)
+          abort($sformatf("%s holds %0d lines", path, earlier_words.size()));
+        for (int count = 1; count <= WINDOW_EARLIER_MAX; count++) begin
+          one.delete();
+          for (int i = 0; i < size; i++) one.push_back(earlier_words[(count - 1) * size + i]);
+          if (result_mismatches(one, coefs, t) == 0) matched = count;
+        end
+      end
+      if (matched > 0)
+        fail($sformatf("commit_window: COMMIT at offset %0d, new taps from word %0d, first block at word %0d holds words %0d to %0d filtered with the earlier taps (coefficient 0 is 0x%016h, expected 0x%016h with the block at word %0d)",
+                       offset, switch_word, boundary, boundary, boundary + matched - 1, coefs[0],
+                       expect_words[0], start));
+      else
+        fail($sformatf("commit_window: COMMIT at offset %0d, new taps from word %0d, coefficients and taps differ from the model's update at word %0d (coefficient 0 is 0x%016h, expected 0x%016h, taps 0x%020h)",
+                       offset, switch_word, start, coefs[0], expect_words[0], t));
+    endtask
+
+    task test_commit_window(string name);
+      hex_words_t   words;
+      hex_words_t   expect_words;
+      update_list_t updates;
+      logic [63:0]  coefs [32];
+      logic [1:0]   resp;
+      tapset_t      t;
+      longint       last_cycle;
+      string        tried;
+      string        gaps;
+      int           count, zero_read, count_read, word, low, high, offset, switch_word;
+      int           hits, hit_phase, hit_request, hit_offset, repeat_offset;
+      int           phase_low [2];
+      int           phase_high [2];
+      bit           covered [int];
+
+      hit_phase   = 0;
+      hit_request = 0;
+      hit_offset  = 0;
+
+      window_dir = {cases_dir, "/", name};
+      words   = read_hex({window_dir, "/stimulus.hex"});
+      updates = read_updates({window_dir, "/updates.txt"});
+      if (words.size() == 0 || updates.size() != 2 || updates[0].commit_en != 0 || updates[1].commit_en != 0)
+        abort($sformatf("%s holds no stream or not two updates without COMMIT_EN", window_dir));
+      window_first_word = updates[0].start_word;
+      window_last_word  = window_first_word + 256 * (updates[0].bands_m1 + 1) * (1 << updates[0].average_log2) - 1;
+
+      bench_init();
+      watchdog_limit = cycle + 200000;
+      stimulus.delete();
+      foreach (words[i]) stimulus.push_back(words[i][47:0]);
+      window_old_taps = read_tap_file({window_dir, "/taps_init.hex"});
+      window_new_taps = read_tap_file({window_dir, "/taps_window.hex"});
+      reg_write(CONFIG_ADDR, config_value(updates[0].bands_m1, updates[0].average_log2, updates[0].step));
+      rx_set(1'b1, '0);
+      cfg_align();
+      cfg_parity = int'(cycle % 2);
+
+      // Update 0 alone, and the clocks from its last word to the first
+      // UPDATE_COUNT read that shows its end
+      window_begin(0, 1'b0, last_cycle);
+      window_resume(last_cycle, WINDOW_PAUSE_MIN);
+      zero_read = -1;
+      forever begin
+        read_count(UPDATE_COUNT_ADDR, count);
+        if (count != 0) break;
+        zero_read = int'(cycle - last_cycle);
+        if (zero_read > update_cycles_max(0, 0)) abort("commit_window: update 0 does not end");
+      end
+      count_read = int'(cycle - last_cycle);
+      if (count != 1 || zero_read < 0) abort($sformatf("commit_window: UPDATE_COUNT %0d at the first poll after update 0", count));
+      read_taps(t);
+      for (int j = 0; j < 32; j++) read_coefficient(j, coefs[j]);
+      expect_words = read_hex({window_dir, "/expect_0.hex"});
+      if (expect_words.size() != 32 + taps) abort($sformatf("expect_0.hex holds %0d lines", expect_words.size()));
+      if (result_mismatches(expect_words, coefs, t) != 0)
+        fail($sformatf("commit_window: update 0 differs from the model (coefficient 0 is 0x%016h, expected 0x%016h)",
+                       coefs[0], expect_words[0]));
+
+      // Words from the start of a COMMIT write to the first new-tap word
+      cfg_align();
+      word = stream_index;
+      sb_hold();
+      reg_write(CMD_ADDR, COMMIT);
+      settle_taps(t);
+      if (t !== window_new_taps || last_old_word < 0 || first_new_word < 0)
+        abort("commit_window: the commit of taps_window.hex is not visible in the output words");
+      window_delay = last_old_word + 1 - word;
+      $display("santolina_tb: commit_window, UPDATE_COUNT moved %0d to %0d cycles after the last word of update 0, a COMMIT write takes %0d words",
+               zero_read, count_read, window_delay);
+
+      // Sweep over the end of update 0, one clk_cfg cycle a trial in each
+      // phase of the stream. A CMD write comes from the clk_cfg domain and may
+      // reach the core on every second clk_core edge only, so one phase alone
+      // can miss the idle clock.
+      low  = zero_read - window_delay - WINDOW_MARGIN;
+      high = count_read - window_delay + WINDOW_MARGIN;
+      hits = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        tried = "";
+        phase_low[phase]  = int'(32'h7FFF_FFFF);
+        phase_high[phase] = -1;
+        for (int request = low; request <= high; request += 2) begin
+          window_trial(phase, request, 1, offset, resp, switch_word);
+          tried = {tried, $sformatf(" %0d %s", offset, resp_name(resp))};
+          covered[offset] = 1'b1;
+          if (offset < phase_low[phase]) phase_low[phase] = offset;
+          if (offset > phase_high[phase]) phase_high[phase] = offset;
+          if (resp == OKAY) begin
+            hits++;
+            hit_phase   = phase;
+            hit_request = request;
+            hit_offset  = offset;
+            fail($sformatf("commit_window: COMMIT at offset %0d (phase %0d) answered OKAY in loop mode, expected SLVERR",
+                           offset, phase));
+            window_check(offset, 1, switch_word);
+          end
+        end
+        $display("santolina_tb: commit_window, phase %0d, offset and answer:%s", phase, tried);
+      end
+
+      // Coverage of the idle clock, whatever the answers. The offsets
+      // actually issued are checked, because the parity of a phase decides
+      // which clk_core edges its COMMIT can reach.
+      gaps = "";
+      for (int needed = low; needed <= high; needed++)
+        if (!covered.exists(needed)) gaps = {gaps, $sformatf(" %0d", needed)};
+      if (gaps != "")
+        fail($sformatf("commit_window: sweep misses offsets%s of %0d to %0d", gaps, low, high));
+      for (int phase = 0; phase < 2; phase++)
+        if (phase_low[phase] > low + 1 || phase_high[phase] < high - 1)
+          fail($sformatf("commit_window: phase %0d swept offsets %0d to %0d, short of %0d to %0d", phase,
+                         phase_low[phase], phase_high[phase], low, high));
+
+      // A taken COMMIT again, boundary 0 and 2 to 7 words before the first
+      // new-tap word
+      if (hits > 0) begin
+        for (int lead = 0; lead <= WINDOW_EARLIER_MAX; lead++) begin
+          if (lead == 1) continue;
+          window_trial(hit_phase, hit_request, lead, repeat_offset, resp, switch_word);
+          if (resp != OKAY || repeat_offset != hit_offset)
+            fail($sformatf("commit_window: COMMIT at offset %0d answered %s on the repeat", repeat_offset,
+                           resp_name(resp)));
+          else
+            window_check(repeat_offset, lead, switch_word);
+        end
+      end
+
+      stream_mode = STREAM_IDLE;
+      reg_write(CTRL_ADDR, RX_EN);
+      core_wait(2 * LATENCY);
+    endtask
+
+    // ==========================================================================
     // reset_core
     // ==========================================================================
 
@@ -2884,10 +3204,11 @@ module santolina_tb;
         runs.test_case_run();
         runs.bench_finish();
       end
-      // Both cases end with the start of an update after a tap commit
+      // Each case ends with the start of an update after a tap commit
       "loop_commit": begin
         runs.test_case_run();
         runs.test_commit_start("commit_start");
+        runs.test_commit_window("commit_window");
         runs.bench_finish();
       end
       "reset_core": runs.test_reset_core();
