@@ -342,7 +342,11 @@ solver commit does, and its first captured word also entered FIR stage 0
 on the commit edge. The hold makes that START reach the engine 4 clocks
 later than the bound of section 5, and the write is answered after it. A
 START in a later write reaches the capture at least 10 clocks after the
-commit edge because of the AXI round trip, so it needs no hold.
+commit edge because of the AXI round trip, so it needs no hold. A COMMIT
+is refused while an update runs and in the clock in which the engine
+starts one (interface, section 4.3), since the taps would then switch one
+clock after the capture is armed. In loop mode that clock follows every
+update, so software clears CTRL.LOOP before it commits taps.
 
 A loop update that captured its next group while the solver still worked on
 the last one would measure the error that the pending commit is about to
@@ -1008,6 +1012,10 @@ therefore repairs once more on extracted wires, in three steps.
 
 The router reads a routed database in a session of its own with about 315
 spacing markers on M1 and M2 that the routing session itself did not
-report (runs, record 12). The ECO stage therefore reports its markers on
-the nets that it routed apart from the rest, and the sign-off's routing
-check and DRC judge the result.
+report (runs, record 12). Each of them lies on a clock net with the tree's
+double-spacing rule, whose wires the router's checker, holding them to
+the LEF's spacing, finds clean; the markers left on the ECO's own nets at
+the end of its route are not found by the checker in the saved database
+(runs, record 14). The ECO stage therefore reports its markers on the
+nets that it routed apart from the rest, and the sign-off's routing check
+and DRC judge the result.

@@ -52,4 +52,13 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         alone, views,                clean clone                         FF             router   23 swaps; clean clone equal
         release                                                                         markers  to the work tree; see record
                                                                                                  13 for the verdicts
+   14   Sorted SDC views,   45816c7  sign-off,     +114.9      0         +15.0 ps at    0 off    design of run 13; make
+        release 1.0.1                clean clone                         FF             tile     signoff and a separate
+                                                                                        lines    --release run both SIGNOFF
+                                                                                                 PASS on the clean clone
+   15   R23 fixed in RTL,   48df1f2  detailed      +50.9 at    0         -1.5 ps at     0        2,601 hold endpoints and
+        routed on a clean            route         global                FF,            router   3,994 buffers at global
+        clone (record 14)                          route                 extracted,     markers  route; ECO, sign-off and
+                                                                         427 endpoints           views not run
+                                                                         under 15 ps
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

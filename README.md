@@ -18,17 +18,30 @@ solver to the west.*
 
 ## Status
 
-**Release 1.0 is commit 6b53dbe: SIGNOFF PASS with the release bars on a
-clean clone** (30 passed, the committed views' rebuilt check among them;
-not applicable: frozen, antenna, levels, faults), run 13, record 13.
+**Release 1.0.1 is commit 45816c7: on a clean clone, `make signoff` and
+then a separate `signoff run signoff/santolina.toml --release` both gave
+SIGNOFF PASS** (30 passed, the committed views' rebuilt check among them;
+not applicable: frozen, antenna, levels, faults), run 14, record 14. It
+has the design of release 1.0 (commit 6b53dbe, run 13). Its SDC views
+have the SRAM derate lines sorted, so that a rebuild equals them; run 13's
+work-tree sign-off had failed rebuilt on their order.
 
-**Run 13** (the work tree's own `make signoff RECORD=--record` on the same
-design) passed every check but rebuilt, which failed on the order of
-four pairs of lines in the SDC views (open item below).
+**After the release**, a directed bench case confirmed review finding R23
+as a defect of the RTL: a CMD.COMMIT that reached the core in the clock in
+which a loop update starts was taken, and the update's first block held up
+to 6 words filtered with the earlier taps. Commit 48df1f2 fixes it at the
+cause (such writes now get SLVERR, interface specification, section 4.3).
+Release 1.0.1 carries the defect. The corrected RTL has been taken
+through detailed routing on a fresh clone (0 router markers, setup met,
+427 hold endpoints left for the ECO stage; record 14), but not through the
+ECO, the sign-off and the views: those in handoff/ and every layout figure
+below are release 1.0.1's, and `make signoff` on the current commit
+rebuilds the design from synthesis.
 
 The figures below come from run 13 (runs, record 13): the final database
 of the flow of commit 7b0f03d, built on the work tree from run 10's routed
-database and equal in netlist and DEF to the clean clone's.
+database and equal in netlist and DEF to the clean clone's. Run 14's
+sign-off of release 1.0.1 on the clean clone gave the same figures.
 
 | Target | Limit | Run 13 | Source | Run 11 |
 |---|---|---|---|---|
@@ -47,9 +60,9 @@ database and equal in netlist and DEF to the clean clone's.
 | clk_core skew | 50 ps (plan, as scripts/clock_tree.tcl counts it) | 93.9 ps, missed | scripts/clock_tree.tcl | 93.2 ps |
 | Outline | 1.5:1, 53%, die 19,800 to 20,200 um2 | 168.804 x 112.320 um core, 20,193 um2 die | signoff size, goals | same outline |
 | Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | scripts/check_floorplan.py | passes |
-| Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations | signoff routing | 0 |
+| Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations; the router's checker afresh: 0 markers off its tile lines (run 14) | signoff routing, scripts/router_markers.tcl | 0 |
 | LVS | clean | passes, 0 opens and 0 shorts | signoff lvs | passes |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in 44 of 216 windows | signoff drc | 0 |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in each of seven draws, 141 of 216 windows in all (runs 13 and 14) | signoff drc, --seed | 0 |
 | Antennas | clean | N/A, ASAP7 has no antenna rules | signoff antenna | N/A |
 | Static IR drop | 3% per rail | 2.877% VDD, 2.643% VSS | signoff ir | 2.878%, 2.642% |
 | Vt mix | SLVT at most 35% | 9.0% | scripts/vt_mix.py | 9.0% |
@@ -84,21 +97,27 @@ trial from the views that passes at SS and FF; integration notes with
 placement grid, orientations, latencies, scan hookup, power and register
 map (doc/integration.rst).
 
+Closed since release 1.0: the SDC views are written in a fixed order
+(rebuilt passes on a second build), a separate `--release` run on the
+clean clone, and a reading of the router's markers by cause (record 14).
+
 Open:
 
-- A rebuild of the SDC views can differ from the committed ones in the
-  order of the four pairs of SRAM derate lines, which write_sdc does not
-  keep; the rebuilt check failed for that reason on the work tree's second
-  build of run 13 (record 13). The views script does not sort them yet.
-- The router's ECO report: 60 markers on the 790 routed nets (34 of them
-  shorts on M2 beside new hold buffers), which `signoff`'s routing check
-  and the GDS trace do not find, and 316 on other nets. A fresh router
-  session reports 315 of those on run 10's routed database before any
-  change, where the routing session itself had ended at 0. The cause of
-  that difference was not found.
+- R23 is fixed in the RTL (commit 48df1f2) but not yet in a signed-off
+  layout: the design must go through the ECO, Vt and final stages and the
+  sign-off again, and the views in handoff/ be replaced.
+- The router's read-back markers are understood in part (record 14). The
+  315 that a fresh router session reads on a routed database are all
+  spacing markers on the 130 clock nets with the tree's double-spacing
+  rule, which the router's checker, holding them to the LEF, finds clean;
+  the 47 other markers of the ECO's own report are not in the saved
+  database. Why the routing sessions themselves report differently was
+  not found.
 - Every incremental ECO route so far stops once in DRT-1231 on the
   unchanged pin u_engine.access_write_reg/SE; the stage opens that net and
-  routes again, which costs about 45 minutes.
+  routes again, which costs about 45 minutes. Pin access gives that pin the
+  same access point before and after the ECO, so the stop cannot be
+  foreseen from it.
 - clk_core skew at most 50 ps as `scripts/clock_tree.tcl` counts it (late
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
   Three structures were tried (record 10); run 12 has 93.9 ps, and
@@ -106,20 +125,25 @@ Open:
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
   measured. The static drop (2.877%) is close to the 3% limit.
-- The release bars ran inside `make signoff` (`RECORD=--release`) on the
-  clean clone; a second, separate `signoff run --release` was not made.
 - R21: the test enable of a statistics gate stuck at 1 survives, since the
-  bench may not reach into the design. R23: a COMMIT written alone in the
-  one idle clock between two loop updates can let the next update capture
-  up to 5 words with the earlier taps; found by reading, not tested.
+  bench may not reach into the design.
 - Power, static drop and the paths through the SRAMs rest on typical-only
-  SRAM views, so they are estimates. The DRC deck runs on 44 of the die's
-  216 windows of 10 um. Decap capacitance is an estimate from an ngspice
-  analysis of the cells.
+  SRAM views, so they are estimates. The DRC deck has run on 141
+  of the die's 216 windows of 10 um over its draws (record 14). Decap
+  capacitance is an estimate from an ngspice analysis of the cells.
 
 Flat timing across levels does not apply, because the macro is flat.
 
-## Release 1.0
+## Releases
+
+Release 1.0.1 is commit 45816c7, with the hand-off views of run 13 in
+handoff/ written again with the SDC's derate lines sorted. On the clean
+clone of record 13, brought to 45816c7 with no stage of the flow changed,
+`make signoff` ran the views, `signoff` and the own checks in 43 min, and
+`signoff run signoff/santolina.toml --release`, run after it with an
+output folder of its own, took 27 min. Both ended SIGNOFF PASS (30
+passed, rebuilt 6 of 6), with the figures of the table above (record 14).
+Release 1.0.1 carries defect R23, fixed in the RTL after it (Status).
 
 Release 1.0 is commit 6b53dbe, with the hand-off views of run 13 in
 handoff/. It was built on a clone of the repository with an empty build
@@ -128,13 +152,13 @@ and the Vt and final stages at 7b0f03d, which has the same ECO stage. The
 commits after 3fd1553 change only the stages after routing, the Makefile
 and the documents, so `make` kept each earlier result by its content
 keys; the sign-off configuration and handoff/ changed too, which no stage
-reads. At 6b53dbe `make signoff
-RECORD=--release` ran the views, `signoff` with the release bars and the
-own checks. It ended in 42 min with SIGNOFF PASS (30 passed; rebuilt 6 of
-6, lock and record pass) and every own check passing. The figures of that run are those of the
-table above, since its netlist and DEF equal the work tree's byte for
-byte. Every view is rebuilt from committed files by `make final views`,
-and handoff/MANIFEST gives the size and SHA-256 of each.
+reads. At 6b53dbe `make signoff RECORD=--release` ran the views, `signoff`
+with the release bars and the own checks, and ended in 42 min with
+SIGNOFF PASS (30 passed; rebuilt 6 of 6, lock and record pass).
+
+Every view of release 1.0.1 is rebuilt from committed files by checking
+out 45816c7 and running `make final views`; handoff/MANIFEST gives the size
+and SHA-256 of each, the netlist, GDS and SPEF included.
 
 ## Using the repository
 
@@ -145,7 +169,7 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit 7b0f03d with an empty HOME it passed in 16 minutes.
+clone of commit 0a8fc22 with an empty HOME it passed in 19 minutes.
 
 `make signoff` rebuilds the design to GDS, through the ECO and Vt stages,
 builds the hand-off views, and runs `signoff` and the own checks side by

@@ -14,11 +14,11 @@ The views are listed below.
 | santolina.lef | Abstract: die, pins on their edges, obstructions, VDD and VSS on M9 | yes |
 | santolina_ss.lib | Timing model at SS, 0.63 V, 100 C, func constraints | yes |
 | santolina_ff.lib | Timing model at FF, func constraints | yes |
-| santolina.v | Final netlist with scan, without fillers and taps | yes |
+| santolina.v | Final netlist with scan, without fillers and taps | no, size and SHA-256 in MANIFEST |
 | santolina_func.sdc | Constraints of the func mode as the timing tools read them | yes |
 | santolina_shift.sdc | Constraints of the shift mode | yes |
-| santolina.gds | Layout, SRAMs as empty cells | only up to 4 MB |
-| santolina.spef | Parasitics of the final layout | only up to 4 MB |
+| santolina.gds | Layout, SRAMs as empty cells | no (73 MB), size and SHA-256 in MANIFEST |
+| santolina.spef | Parasitics of the final layout | no (76 MB), size and SHA-256 in MANIFEST |
 
 Each timing model is written in a session with its own corner loaded, from
 the func constraints without the ports' driving cells, so that no arc holds
