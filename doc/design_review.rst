@@ -298,3 +298,7 @@ its coverage.
        cycles was answered OKAY. Repeated with the boundary 1 to 6 words
        before the first new-tap word, the next update then matched the
        reference model's result for a first block at that boundary.
+       A second sweep writes a new TAP_0 value at the same offsets and
+       requires SLVERR and unchanged shadow taps (read back through a commit
+       after the loop update), which the earlier RTL failed with an OKAY at
+       335 cycles.

@@ -1686,11 +1686,11 @@ module santolina_tb;
     // ==========================================================================
 
     // In loop mode the engine is idle for one clock between two updates and
-    // starts the next one in the clock after. A COMMIT written alone must be
-    // refused in every clock, the idle clock included. Every trial starts from
-    // a core reset, so that update 0 and the clocks after its last block
-    // repeat exactly, and writes COMMIT a given number of clk_core cycles
-    // after the last word of update 0 was driven.
+    // starts the next one in the clock after. A COMMIT written alone, and a
+    // TAP write, must be refused in every clock, the idle clock included.
+    // Every trial starts from a core reset, so that update 0 and the clocks
+    // after its last block repeat exactly, and writes a given number of
+    // clk_core cycles after the last word of update 0 was driven.
     localparam int WINDOW_PAUSE_MIN   = 8;
     localparam int WINDOW_MARGIN      = 4;
     localparam int WINDOW_EARLIER_MAX = 7;
@@ -1698,6 +1698,7 @@ module santolina_tb;
     string   window_dir;
     tapset_t window_old_taps;
     tapset_t window_new_taps;
+    tapset_t window_probe_taps;
     int      window_first_word;
     int      window_last_word;
     int      window_delay;
@@ -1762,15 +1763,14 @@ module santolina_tb;
       stimulus_hold = 32'h7FFF_FFFF;
     endtask
 
-    // COMMIT alone at a clk_cfg drive point near last_cycle + request. The
-    // pause puts a 64-word boundary lead words before the first word that the
-    // commit reaches, so a block started at that boundary would hold lead
-    // words filtered with the earlier taps.
-    task window_trial(int phase, int request, int lead, output int offset, output logic [1:0] resp,
-                      output int switch_word);
-      tapset_t t;
-      longint  last_cycle, issue;
-      int      pause;
+    // Update 0 in loop mode, and the clock of the write, a clk_cfg drive
+    // point near last_cycle + request. The pause puts a 64-word boundary lead
+    // words before the first word that a commit issued there reaches, so a
+    // block started at that boundary would hold lead words filtered with the
+    // earlier taps.
+    task window_issue(int phase, int request, int lead, output int offset);
+      longint last_cycle, issue;
+      int     pause;
 
       window_begin(phase, 1'b1, last_cycle);
       issue = last_cycle + longint'(request);
@@ -1781,10 +1781,17 @@ module santolina_tb;
         abort($sformatf("commit_window: offset %0d leaves no room for a pause of %0d", offset, pause));
       window_resume(last_cycle, pause);
 
-      // COMMIT alone
       cfg_align();
       while (cycle < issue) cfg_wait(1);
-      if (cycle != issue) abort($sformatf("commit_window: COMMIT issued in cycle %0d, not %0d", cycle, issue));
+      if (cycle != issue) abort($sformatf("commit_window: write issued in cycle %0d, not %0d", cycle, issue));
+    endtask
+
+    // COMMIT alone
+    task window_trial(int phase, int request, int lead, output int offset, output logic [1:0] resp,
+                      output int switch_word);
+      tapset_t t;
+
+      window_issue(phase, request, lead, offset);
       sb_hold();
       axi_write(CMD_ADDR, COMMIT, 4'hF, resp, 0, 0);
       settle_taps(t);
@@ -1805,6 +1812,92 @@ module santolina_tb;
       end else begin
         fail($sformatf("commit_window: COMMIT answered %b", resp));
       end
+    endtask
+
+    // TAP_0 write of a new shadow value. The shadow taps can be read back only
+    // through a commit, so LOOP is cleared once update 0 has ended and the
+    // loop update after it has run out. Waiting for UPDATE_COUNT 1 first makes
+    // sure that the loop update has started before LOOP goes low.
+    task window_tap_trial(int phase, int request, output int offset, output logic [1:0] resp);
+      tapset_t t, expected;
+
+      window_issue(phase, request, 1, offset);
+      axi_write(TAP_ADDR, tap_write_value(window_probe_taps, 0), 4'hF, resp, 0, 0);
+      settle_taps(t);
+      if (t !== window_old_taps)
+        fail($sformatf("commit_window: active taps 0x%020h after a TAP_0 write answered %s, expected 0x%020h",
+                       t, resp_name(resp), window_old_taps));
+
+      // Shadow taps
+      expected = window_new_taps;
+      if (resp == OKAY) expected[19:0] = window_probe_taps[19:0];
+      else if (resp != SLVERR) fail($sformatf("commit_window: TAP_0 write answered %b", resp));
+      wait_update_count(1, update_cycles_max(0, 0));
+      reg_write(CTRL_ADDR, RX_EN);
+      wait_update_count(2, update_cycles_max(0, 0));
+      sb_hold();
+      reg_write(CMD_ADDR, COMMIT);
+      settle_taps(t);
+      if (t !== expected)
+        fail($sformatf("commit_window: shadow taps 0x%020h after a TAP_0 write at offset %0d answered %s, expected 0x%020h",
+                       t, offset, resp_name(resp), expected));
+    endtask
+
+    // Sweep over the end of update 0, one clk_cfg cycle a trial in each
+    // phase of the stream. A core write comes from the clk_cfg domain and may
+    // reach the core on every second clk_core edge only, so one phase alone
+    // can miss the idle clock. A COMMIT taken is reported in hit_phase,
+    // hit_request and hit_offset.
+    task window_sweep(bit tap_write, int low, int high, output int hits, output int hit_phase,
+                      output int hit_request, output int hit_offset);
+      logic [1:0] resp;
+      string      what, tried, gaps;
+      int         offset, switch_word;
+      int         phase_low [2];
+      int         phase_high [2];
+      bit         covered [int];
+
+      what        = tap_write ? "TAP_0 write" : "COMMIT";
+      hits        = 0;
+      hit_phase   = 0;
+      hit_request = 0;
+      hit_offset  = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        tried = "";
+        phase_low[phase]  = int'(32'h7FFF_FFFF);
+        phase_high[phase] = -1;
+        for (int request = low; request <= high; request += 2) begin
+          if (tap_write) window_tap_trial(phase, request, offset, resp);
+          else window_trial(phase, request, 1, offset, resp, switch_word);
+          tried = {tried, $sformatf(" %0d %s", offset, resp_name(resp))};
+          covered[offset] = 1'b1;
+          if (offset < phase_low[phase]) phase_low[phase] = offset;
+          if (offset > phase_high[phase]) phase_high[phase] = offset;
+          if (resp == OKAY) begin
+            hits++;
+            hit_phase   = phase;
+            hit_request = request;
+            hit_offset  = offset;
+            fail($sformatf("commit_window: %s at offset %0d (phase %0d) answered OKAY in loop mode, expected SLVERR",
+                           what, offset, phase));
+            if (!tap_write) window_check(offset, 1, switch_word);
+          end
+        end
+        $display("santolina_tb: commit_window, %s, phase %0d, offset and answer:%s", what, phase, tried);
+      end
+
+      // Coverage of the idle clock, whatever the answers. The offsets
+      // actually issued are checked, because the parity of a phase decides
+      // which clk_core edges its write can reach.
+      gaps = "";
+      for (int needed = low; needed <= high; needed++)
+        if (!covered.exists(needed)) gaps = {gaps, $sformatf(" %0d", needed)};
+      if (gaps != "")
+        fail($sformatf("commit_window: %s sweep misses offsets%s of %0d to %0d", what, gaps, low, high));
+      for (int phase = 0; phase < 2; phase++)
+        if (phase_low[phase] > low + 1 || phase_high[phase] < high - 1)
+          fail($sformatf("commit_window: %s sweep, phase %0d swept offsets %0d to %0d, short of %0d to %0d",
+                         what, phase, phase_low[phase], phase_high[phase], low, high));
     endtask
 
     // Diagnosis of a COMMIT that was taken. The loop update after it must take
@@ -1875,17 +1968,9 @@ module santolina_tb;
       logic [1:0]   resp;
       tapset_t      t;
       longint       last_cycle;
-      string        tried;
-      string        gaps;
-      int           count, zero_read, count_read, word, low, high, offset, switch_word;
+      int           count, zero_read, count_read, word, low, high, switch_word;
       int           hits, hit_phase, hit_request, hit_offset, repeat_offset;
-      int           phase_low [2];
-      int           phase_high [2];
-      bit           covered [int];
-
-      hit_phase   = 0;
-      hit_request = 0;
-      hit_offset  = 0;
+      int           tap_hits, tap_phase, tap_request, tap_offset;
 
       window_dir = {cases_dir, "/", name};
       words   = read_hex({window_dir, "/stimulus.hex"});
@@ -1901,6 +1986,8 @@ module santolina_tb;
       foreach (words[i]) stimulus.push_back(words[i][47:0]);
       window_old_taps = read_tap_file({window_dir, "/taps_init.hex"});
       window_new_taps = read_tap_file({window_dir, "/taps_window.hex"});
+      window_probe_taps = window_new_taps;
+      window_probe_taps[19:0] = ~window_new_taps[19:0];
       reg_write(CONFIG_ADDR, config_value(updates[0].bands_m1, updates[0].average_log2, updates[0].step));
       rx_set(1'b1, '0);
       cfg_align();
@@ -1939,48 +2026,11 @@ module santolina_tb;
       $display("santolina_tb: commit_window, UPDATE_COUNT moved %0d to %0d cycles after the last word of update 0, a COMMIT write takes %0d words",
                zero_read, count_read, window_delay);
 
-      // Sweep over the end of update 0, one clk_cfg cycle a trial in each
-      // phase of the stream. A CMD write comes from the clk_cfg domain and may
-      // reach the core on every second clk_core edge only, so one phase alone
-      // can miss the idle clock.
+      // COMMIT sweep and TAP sweep over the end of update 0
       low  = zero_read - window_delay - WINDOW_MARGIN;
       high = count_read - window_delay + WINDOW_MARGIN;
-      hits = 0;
-      for (int phase = 0; phase < 2; phase++) begin
-        tried = "";
-        phase_low[phase]  = int'(32'h7FFF_FFFF);
-        phase_high[phase] = -1;
-        for (int request = low; request <= high; request += 2) begin
-          window_trial(phase, request, 1, offset, resp, switch_word);
-          tried = {tried, $sformatf(" %0d %s", offset, resp_name(resp))};
-          covered[offset] = 1'b1;
-          if (offset < phase_low[phase]) phase_low[phase] = offset;
-          if (offset > phase_high[phase]) phase_high[phase] = offset;
-          if (resp == OKAY) begin
-            hits++;
-            hit_phase   = phase;
-            hit_request = request;
-            hit_offset  = offset;
-            fail($sformatf("commit_window: COMMIT at offset %0d (phase %0d) answered OKAY in loop mode, expected SLVERR",
-                           offset, phase));
-            window_check(offset, 1, switch_word);
-          end
-        end
-        $display("santolina_tb: commit_window, phase %0d, offset and answer:%s", phase, tried);
-      end
-
-      // Coverage of the idle clock, whatever the answers. The offsets
-      // actually issued are checked, because the parity of a phase decides
-      // which clk_core edges its COMMIT can reach.
-      gaps = "";
-      for (int needed = low; needed <= high; needed++)
-        if (!covered.exists(needed)) gaps = {gaps, $sformatf(" %0d", needed)};
-      if (gaps != "")
-        fail($sformatf("commit_window: sweep misses offsets%s of %0d to %0d", gaps, low, high));
-      for (int phase = 0; phase < 2; phase++)
-        if (phase_low[phase] > low + 1 || phase_high[phase] < high - 1)
-          fail($sformatf("commit_window: phase %0d swept offsets %0d to %0d, short of %0d to %0d", phase,
-                         phase_low[phase], phase_high[phase], low, high));
+      window_sweep(1'b0, low, high, hits, hit_phase, hit_request, hit_offset);
+      window_sweep(1'b1, low, high, tap_hits, tap_phase, tap_request, tap_offset);
 
       // A taken COMMIT again, boundary 0 and 2 to 7 words before the first
       // new-tap word
