@@ -173,7 +173,11 @@ capture was armed. Commit 48df1f2 lets the flag cover the start clock, so
 TAP and COMMIT writes get SLVERR there as during the update (interface
 specification, sections 3.1 and 4.3). The case now requires SLVERR and
 unchanged taps at every offset of the sweep, and checks that the sweep
-covers the measured end in both phases without a gap.
+covers the measured end in both phases without a gap. A second sweep
+writes a new TAP_0 value at the same offsets and requires SLVERR with the
+shadow taps unchanged; on the earlier RTL it failed at 335 cycles as well.
+The two sweeps take the run loop_commit from 16 to 66 us of simulated
+time (under a second of wall time).
 
 .. table:: Bench of the run test=loop_commit, case commit_window
 
@@ -188,9 +192,11 @@ covers the measured end in both phases without a gap.
 On 48df1f2 ``signoff run --only design,bench``, ``--only coverage`` and
 ``--only mutants`` gave 12 of 12 runs passing, 100% of lines (1,481) and
 branches (483), and mutant scores of 93.3% and 90.0% with the four
-survivors of run 13 (R21, R22 and the argued pair in the solver). The
-coverage check of the sweep was seen to fail on two altered copies of the
-bench (one phase shifted by a cycle, one cut short).
+survivors of run 13 (R21, R22 and the argued pair in the solver). With
+the TAP sweep added (commit 2adba8c), the CI run on a clean clone gave the
+same bench, coverage and mutant figures and survivors. The coverage check
+of the sweep was seen to fail on two altered copies of the bench (one
+phase shifted by a cycle, one cut short).
 
 The corrected RTL went through synthesis to detailed routing on a fresh
 clone of 48df1f2 with an empty build folder (``make route``, 2 h 23 min),
@@ -232,8 +238,9 @@ Unchecked
   only as far as detailed routing and the first timing report of the
   ECO stage; the ECO, the sign-off and the views of it are left for a
   later run.
-- A TAP write in the clock in which an update starts is refused by the
-  same term as a COMMIT, but no bench case aims at that clock.
+- The TAP sweep writes TAP_0 only, at the offsets measured for the COMMIT
+  write; the other TAP registers share its decode and busy term but are
+  not swept.
 - ``scripts/router_markers.py`` and ``scripts/drc_windows.py`` were seen
   to fail on a report with an unparsed line and on a folder without
   window files; they are analysis scripts, not checks of the design.
