@@ -301,4 +301,7 @@ its coverage.
        A second sweep writes a new TAP_0 value at the same offsets and
        requires SLVERR and unchanged shadow taps (read back through a commit
        after the loop update), which the earlier RTL failed with an OKAY at
-       335 cycles.
+       335 cycles. Each of the other TAP registers is written under the
+       same checks at 334 to 337 cycles, the offset taken on the earlier RTL
+       and its neighbours in both phases, and each was answered OKAY at 335
+       on the earlier RTL.

@@ -1814,24 +1814,24 @@ module santolina_tb;
       end
     endtask
 
-    // TAP_0 write of a new shadow value. The shadow taps can be read back only
+    // TAP_k write of a new shadow value. The shadow taps can be read back only
     // through a commit, so LOOP is cleared once update 0 has ended and the
     // loop update after it has run out. Waiting for UPDATE_COUNT 1 first makes
     // sure that the loop update has started before LOOP goes low.
-    task window_tap_trial(int phase, int request, output int offset, output logic [1:0] resp);
+    task window_tap_trial(int phase, int request, int tap, output int offset, output logic [1:0] resp);
       tapset_t t, expected;
 
       window_issue(phase, request, 1, offset);
-      axi_write(TAP_ADDR, tap_write_value(window_probe_taps, 0), 4'hF, resp, 0, 0);
+      axi_write(TAP_ADDR + 12'(4 * tap), tap_write_value(window_probe_taps, tap), 4'hF, resp, 0, 0);
       settle_taps(t);
       if (t !== window_old_taps)
-        fail($sformatf("commit_window: active taps 0x%020h after a TAP_0 write answered %s, expected 0x%020h",
-                       t, resp_name(resp), window_old_taps));
+        fail($sformatf("commit_window: active taps 0x%020h after a TAP_%0d write answered %s, expected 0x%020h",
+                       t, tap, resp_name(resp), window_old_taps));
 
       // Shadow taps
       expected = window_new_taps;
-      if (resp == OKAY) expected[19:0] = window_probe_taps[19:0];
-      else if (resp != SLVERR) fail($sformatf("commit_window: TAP_0 write answered %b", resp));
+      if (resp == OKAY) expected[20*tap +: 20] = window_probe_taps[20*tap +: 20];
+      else if (resp != SLVERR) fail($sformatf("commit_window: TAP_%0d write answered %b", tap, resp));
       wait_update_count(1, update_cycles_max(0, 0));
       reg_write(CTRL_ADDR, RX_EN);
       wait_update_count(2, update_cycles_max(0, 0));
@@ -1839,8 +1839,8 @@ module santolina_tb;
       reg_write(CMD_ADDR, COMMIT);
       settle_taps(t);
       if (t !== expected)
-        fail($sformatf("commit_window: shadow taps 0x%020h after a TAP_0 write at offset %0d answered %s, expected 0x%020h",
-                       t, offset, resp_name(resp), expected));
+        fail($sformatf("commit_window: shadow taps 0x%020h after a TAP_%0d write at offset %0d answered %s, expected 0x%020h",
+                       t, tap, offset, resp_name(resp), expected));
     endtask
 
     // Sweep over the end of update 0, one clk_cfg cycle a trial in each
@@ -1867,7 +1867,7 @@ module santolina_tb;
         phase_low[phase]  = int'(32'h7FFF_FFFF);
         phase_high[phase] = -1;
         for (int request = low; request <= high; request += 2) begin
-          if (tap_write) window_tap_trial(phase, request, offset, resp);
+          if (tap_write) window_tap_trial(phase, request, 0, offset, resp);
           else window_trial(phase, request, 1, offset, resp, switch_word);
           tried = {tried, $sformatf(" %0d %s", offset, resp_name(resp))};
           covered[offset] = 1'b1;
@@ -1898,6 +1898,37 @@ module santolina_tb;
         if (phase_low[phase] > low + 1 || phase_high[phase] < high - 1)
           fail($sformatf("commit_window: %s sweep, phase %0d swept offsets %0d to %0d, short of %0d to %0d",
                          what, phase, phase_low[phase], phase_high[phase], low, high));
+    endtask
+
+    // TAP_1 and up share the decode and running flag of TAP_0, so each is
+    // tried only around the start clock of the loop update. The earlier RTL
+    // answered OKAY to a write issued count_read - window_delay - 1 cycles
+    // after the last word (335 with TAPS 4) and SLVERR at every other offset.
+    // Requests one cycle either side reach that offset in one phase and its
+    // two neighbours in the other. The UPDATE_COUNT polls place the end of an
+    // update only within one read, so TAP_0 keeps the full sweep.
+    task window_tap_points(int centre);
+      logic [1:0] resp;
+      string      tried;
+      int         offset;
+      bit         covered;
+
+      for (int tap = 1; tap < taps; tap++) begin
+        tried   = "";
+        covered = 1'b0;
+        for (int phase = 0; phase < 2; phase++)
+          for (int request = centre - 1; request <= centre + 1; request += 2) begin
+            window_tap_trial(phase, request, tap, offset, resp);
+            tried = {tried, $sformatf(" %0d/%0d %s", offset, phase, resp_name(resp))};
+            if (offset == centre) covered = 1'b1;
+            if (resp == OKAY)
+              fail($sformatf("commit_window: TAP_%0d write at offset %0d (phase %0d) answered OKAY in loop mode, expected SLVERR",
+                             tap, offset, phase));
+          end
+        $display("santolina_tb: commit_window, TAP_%0d write, offset/phase and answer:%s", tap, tried);
+        if (!covered)
+          fail($sformatf("commit_window: TAP_%0d write never issued at offset %0d", tap, centre));
+      end
     endtask
 
     // Diagnosis of a COMMIT that was taken. The loop update after it must take
@@ -1987,7 +2018,7 @@ module santolina_tb;
       window_old_taps = read_tap_file({window_dir, "/taps_init.hex"});
       window_new_taps = read_tap_file({window_dir, "/taps_window.hex"});
       window_probe_taps = window_new_taps;
-      window_probe_taps[19:0] = ~window_new_taps[19:0];
+      for (int k = 0; k < taps; k++) window_probe_taps[20*k +: 20] = ~window_new_taps[20*k +: 20];
       reg_write(CONFIG_ADDR, config_value(updates[0].bands_m1, updates[0].average_log2, updates[0].step));
       rx_set(1'b1, '0);
       cfg_align();
@@ -2026,11 +2057,12 @@ module santolina_tb;
       $display("santolina_tb: commit_window, UPDATE_COUNT moved %0d to %0d cycles after the last word of update 0, a COMMIT write takes %0d words",
                zero_read, count_read, window_delay);
 
-      // COMMIT sweep and TAP sweep over the end of update 0
+      // COMMIT and TAP sweeps over the end of update 0
       low  = zero_read - window_delay - WINDOW_MARGIN;
       high = count_read - window_delay + WINDOW_MARGIN;
       window_sweep(1'b0, low, high, hits, hit_phase, hit_request, hit_offset);
       window_sweep(1'b1, low, high, tap_hits, tap_phase, tap_request, tap_offset);
+      window_tap_points(count_read - window_delay - 1);
 
       // A taken COMMIT again, boundary 0 and 2 to 7 words before the first
       // new-tap word
