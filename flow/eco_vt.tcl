@@ -103,50 +103,61 @@ foreach mode {func shift} {
     dict set before $mode [worst_ps min]
 }
 
-foreach mode {func shift} {
-    read_constraints $mode
-    set limits [limit_violations]
-    set endpoints {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 10000 \
-                     -endpoint_path_count 1 -slack_max $margin_ps] {
-        lappend endpoints [get_full_name [get_property $end endpoint]]
-    }
-
-    # Paths are found again after every swap, since a swap rebuilds the
-    # timing graph's edges around the cell.
-    foreach endpoint $endpoints {
-        set slack [hold_slack $endpoint]
-        set end [lindex [find_timing_paths -to $endpoint -path_delay min -endpoint_path_count 1] 0]
-        set cells {}
-        foreach point [get_property $end points] {
-            set pin [get_property $point pin]
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq "" || [get_full_name $pin] eq $endpoint} {
-                continue
-            }
-            set name [get_full_name $cell]
-            if {$name ni $cells} {
-                lappend cells $name
-            }
+# A flop that takes a slower variant as a launching register also captures
+# with that variant's longer hold time, so a swap can put an endpoint that
+# met the margin under it. The modes are therefore gone through again, at
+# most four times, until a pass swaps nothing.
+set passes 0
+set pass_swaps -1
+while {$pass_swaps != 0 && $passes < 4} {
+    incr passes
+    set pass_swaps 0
+    foreach mode {func shift} {
+        read_constraints $mode
+        set limits [limit_violations]
+        set endpoints {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 10000 \
+                         -endpoint_path_count 1 -slack_max $margin_ps] {
+            lappend endpoints [get_full_name [get_property $end endpoint]]
         }
-        foreach name $cells {
-            while {$slack < $margin_ps} {
-                set master [get_property [get_cells $name] ref_name]
-                set slower [slower_variant $master]
-                if {$slower eq ""} {
-                    break
+
+        # Paths are found again after every swap, since a swap rebuilds the
+        # timing graph's edges around the cell.
+        foreach endpoint $endpoints {
+            set slack [hold_slack $endpoint]
+            set end [lindex [find_timing_paths -to $endpoint -path_delay min -endpoint_path_count 1] 0]
+            set cells {}
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq "" || [get_full_name $pin] eq $endpoint} {
+                    continue
                 }
-                replace_cell $name $slower
-                set new_slack [hold_slack $endpoint]
-                if {$new_slack <= $slack || [limit_violations] > $limits} {
-                    replace_cell $name $master
-                    break
+                set name [get_full_name $cell]
+                if {$name ni $cells} {
+                    lappend cells $name
                 }
-                lappend swaps [list $mode $name $master $slower $endpoint $slack $new_slack]
-                set slack $new_slack
             }
-            if {$slack >= $margin_ps} {
-                break
+            foreach name $cells {
+                while {$slack < $margin_ps} {
+                    set master [get_property [get_cells $name] ref_name]
+                    set slower [slower_variant $master]
+                    if {$slower eq ""} {
+                        break
+                    }
+                    replace_cell $name $slower
+                    set new_slack [hold_slack $endpoint]
+                    if {$new_slack <= $slack || [limit_violations] > $limits} {
+                        replace_cell $name $master
+                        break
+                    }
+                    lappend swaps [list $passes $mode $name $master $slower $endpoint $slack $new_slack]
+                    incr pass_swaps
+                    set slack $new_slack
+                }
+                if {$slack >= $margin_ps} {
+                    break
+                }
             }
         }
     }
@@ -169,12 +180,13 @@ foreach mode {func shift} {
 }
 puts $report ""
 puts $report [format "%-34s %8d" "cells swapped" [llength $swaps]]
+puts $report [format "%-34s %8d" "passes" $passes]
 puts $report ""
-puts $report "Swaps (hold slack of the endpoint at FF, ps, before and after)"
+puts $report "Swaps (pass, hold slack of the endpoint at FF, ps, before and after)"
 foreach swap $swaps {
-    lassign $swap mode name master slower endpoint slack new_slack
-    puts $report [format "  %-5s %-50s %-26s %-26s %7.1f %7.1f  %s" \
-        $mode $name $master $slower $slack $new_slack $endpoint]
+    lassign $swap pass mode name master slower endpoint slack new_slack
+    puts $report [format "  %d  %-5s %-50s %-26s %-26s %7.1f %7.1f  %s" \
+        $pass $mode $name $master $slower $slack $new_slack $endpoint]
 }
 close $report
 
