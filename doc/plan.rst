@@ -1007,7 +1007,9 @@ therefore repairs once more on extracted wires, in three steps.
    Vt                    Endpoints still under the margin after the route take
                          a slower Vt variant of the cells on their worst path,
                          launching register first. The variants differ only in
-                         their implant layers, so no wire changes.
+                         their implant layers, so no wire changes. A swapped
+                         flop also captures with the slower variant's hold
+                         time, so the step is repeated until it swaps nothing.
    ====================  ======================================================
 
 The router reads a routed database in a session of its own with about 315
