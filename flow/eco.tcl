@@ -203,6 +203,22 @@ lap "legalization and global routing"
 # with no net opened, reports 315 of that kind before any change. The
 # router's markers are therefore counted apart: those on nets that this
 # stage routed, and the rest.
+# Clock nets that this stage does not open keep their double-spaced wires,
+# but their non-default rule is lifted for this route and put back after it.
+# With the rule in force the router reads back about 315 spacing markers
+# between those wires and the rails, where the layout meets the LEF's
+# spacing, and from its second iteration on rips up untouched nets around
+# them. That is where it stopped in DRT-1231, each time on another pin that
+# no change had touched. A clock net that is opened keeps its rule.
+set clock_rules {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+        lappend clock_rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 952 "eco: non-default rule lifted on [expr {[llength $clock_rules] / 2}] nets"
+
 proc route_changes {label} {
     set report $::env(REPORTS_DIR)/5_4_eco_drc_$label.rpt
     set_thread_count $::env(ROUTE_CORES)
@@ -311,6 +327,9 @@ if {[dict size $touched] > 0} {
     }
     set routing "incremental, $attempts attempt[expr {$attempts > 1 ? "s" : ""}]"
     set markers [count_markers $report $touched]
+}
+foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
 }
 lap "detailed routing"
 
