@@ -1001,9 +1001,12 @@ therefore repairs once more on extracted wires, in three steps.
    Repair                Extraction in a session of its own, then slew,
                          capacitance, setup by sizing and hold by buffers, to
                          the margin, with every unchanged cell held in place
-   Routing               Only the changed nets are routed again. A pin that
-                         the router finds without access point has its net
-                         opened too, and the route is repeated.
+   Routing               Only the changed nets are routed again. The clock
+                         nets that are not opened keep their wires, and their
+                         double-spacing rule is lifted for the route and put
+                         back after it. A pin that the router finds without
+                         access point has its net opened too, and the route
+                         is repeated.
    Vt                    Endpoints still under the margin after the route take
                          a slower Vt variant of the cells on their worst path,
                          launching register first. The variants differ only in
@@ -1016,8 +1019,10 @@ The router reads a routed database in a session of its own with about 315
 spacing markers on M1 and M2 that the routing session itself did not
 report (runs, record 12). Each of them lies on a clock net with the tree's
 double-spacing rule, whose wires the router's checker, holding them to
-the LEF's spacing, finds clean; the markers left on the ECO's own nets at
-the end of its route are not found by the checker in the saved database
-(runs, record 14). The ECO stage therefore reports its markers on the
-nets that it routed apart from the rest, and the sign-off's routing check
-and DRC judge the result.
+the LEF's spacing, finds clean (runs, record 14). With the rule in force
+the ECO's router tried to mend those markers, ripped up untouched nets
+around them and stopped in DRT-1231 on one of their pins; lifting the
+rule on the clock nets that the stage does not open took the route to 0
+markers in one attempt (runs, record 16). The ECO stage still reports its
+markers on the nets that it routed apart from the rest, and the
+sign-off's routing check and DRC judge the result.
