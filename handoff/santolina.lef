@@ -1,6 +1,6 @@
 # santolina.lef : hand-off view of santolina
 # Generator : make views (flow/views.tcl)
-# Commit    : bd3fc33089f8f1d5ff8d6b2c5032d47e7cea987f
+# Commit    : e11e0755bba7fb1d0e6b57a7eff86a288a65ed8d
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
