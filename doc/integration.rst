@@ -98,20 +98,20 @@ root makes up for its smaller tree (plan, section 14), so the chip can
 drive the two pins from points of equal delay. In run 09, before the
 chain, the insertion delay was 259.3 ps on clk_core and 89.9 ps on clk_cfg
 at SS (runs, record 09). With the chain, the
-routed tree of run 13 has a mean insertion delay of 268.7 ps on clk_core
-and 271.5 ps on clk_cfg at SS (``scripts/clock_tree.tcl``, runs, record
-13). The Liberty models of that run, committed in handoff/, carry the latencies as clock tree
+routed tree of run 16 has a mean insertion delay of 264.4 ps on clk_core
+and 265.5 ps on clk_cfg at SS (``scripts/clock_tree.tcl``, runs, record
+16). The Liberty models of that run, committed in handoff/, carry the latencies as clock tree
 paths, minimum and maximum over rise and fall, as listed below.
 
-.. table:: Clock pin latencies in the Liberty models, run 13
+.. table:: Clock pin latencies in the Liberty models, run 16
 
    ========  ======  ===================  ===================
    Clock     Corner  Minimum (ps)         Maximum (ps)
    ========  ======  ===================  ===================
-   clk_core  SS      218.0                317.9
-   clk_core  FF      154.1                205.2
-   clk_cfg   SS      261.4                316.4
-   clk_cfg   FF      160.0                180.6
+   clk_core  SS      226.7                318.4
+   clk_core  FF      153.2                205.8
+   clk_cfg   SS      253.8                305.6
+   clk_cfg   FF      154.5                173.0
    ========  ======  ===================  ===================
 
 The chip's clock tree should balance the macro's clock pins against the
@@ -150,7 +150,7 @@ Scan uses 16 chains from scan_in[k] to scan_out[k] at 100 MHz with scan_en
 held high and both clocks pulsed. The scan flip-flops have only an
 inverting output, so each chain inverts once per flip-flop (plan, section
 10.5). Every clock gate passes the clock while scan_en is high. In the
-final netlist of run 13 the chains hold 402 or 403 of the 6,434 scan
+final netlist of run 16 the chains hold 402 or 403 of the 6,434 scan
 flip-flops each, and the shift simulation of that netlist
 (``scripts/scan_flush.py``) passes every chain.
 
@@ -169,19 +169,19 @@ func constraints only, so the trial does not time the scan hops.
 6. Power
 ========
 
-At full load (the workload at TT in func) the macro draws 29.21 mW: 16.42
+At full load (the workload at TT in func) the macro draws 29.19 mW: 16.39
 mW in the standard cells and 12.79 mW in the six SRAMs, whose power is the
-specification's statement, not a model (``signoff`` power, run 13). In the
-TDD idle state the standard cells draw 1.500 mW, 9.1% of full load, and
-the macro 9.87 mW with the SRAMs' stated power (``scripts/idle_power.sh``,
-run 13). All are estimates at TT.
+specification's statement, not a model (``signoff`` power, run 16). In the
+TDD idle state the standard cells draw 1.504 mW, 9.2% of full load, and
+the macro 9.88 mW with the SRAMs' stated power (``scripts/idle_power.sh``,
+run 16). All are estimates at TT.
 
 The static drop inside the macro is judged at the workload's power plus
 1.5 mW for each capture buffer and statistics set and 0.8 mW for the matrix
 and coefficient memories, fed at the 18 points a rail on the M9 straps that
-model the chip's bumps (section 2). Run 13 gives 2.877% on VDD and
-2.643% on VSS. The drop of the chip's grid adds to it, so the chip's grid
-may add at most 0.12 points on VDD and 0.36 points on VSS before the 3%
+model the chip's bumps (section 2). Run 16 gives 2.676% on VDD and
+2.553% on VSS. The drop of the chip's grid adds to it, so the chip's grid
+may add at most 0.32 points on VDD and 0.44 points on VSS before the 3%
 limit. The macro holds about 34 pF of decap cells (plan, section 13.2); the
 estimated dynamic drop at the clk_core edge exceeds 5% of the supply with
 that decap alone, so the chip's own decap and the package must carry the

@@ -61,4 +61,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         clone (record 14)                          route                 extracted,     markers  route; ECO, sign-off and
                                                                          427 endpoints           views not run
                                                                          under 15 ps
+   16   R23 in a layout;    b4423cd  sign-off,     +74.3       0         +15.0 ps at    0        7,825 um2 of cells; ECO
+        ECO route and Vt             clean clone                         FF             router   route 1 attempt, 22 min;
+        fixes, release 1.1                                                              markers  SIGNOFF PASS with
+                                                                                                 --record and --release
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

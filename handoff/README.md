@@ -18,7 +18,7 @@ The views are listed below.
 | santolina_func.sdc | Constraints of the func mode as the timing tools read them | yes |
 | santolina_shift.sdc | Constraints of the shift mode | yes |
 | santolina.gds | Layout, SRAMs as empty cells | no (73 MB), size and SHA-256 in MANIFEST |
-| santolina.spef | Parasitics of the final layout | no (76 MB), size and SHA-256 in MANIFEST |
+| santolina.spef | Parasitics of the final layout | no (77 MB), size and SHA-256 in MANIFEST |
 
 Each timing model is written in a session with its own corner loaded, from
 the func constraints without the ports' driving cells, so that no arc holds
