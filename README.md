@@ -31,9 +31,10 @@ instead of three attempts, 749 markers and 84 min), and the Vt stage
 repeats its swaps until a pass swaps nothing (hold at FF +15.0 ps instead
 of +14.1).
 
-The figures below come from run 16: the build of commit 991ba22 on the
-clean clone and its sign-off at b4423cd. Run 13's are those of release
-1.0.1.
+The figures below come from run 16: the build and `make signoff` of
+commit 991ba22 on the clean clone, whose design and views b4423cd holds
+unchanged, and the `--release` run at b4423cd. Run 13's are those of
+release 1.0.1.
 
 | Target | Limit | Run 16 | Source | Run 13 |
 |---|---|---|---|---|
