@@ -237,9 +237,13 @@ Unchecked
 - DRC ran on 141 of the 216 windows of this GDS; the other 75 have not
   been through the deck.
 - The ECO route holds the clock nets that it does not open to the LEF's
-  spacing. A net that the ECO routes may therefore pass a clock wire at the
-  LEF's spacing rather than the tree's double spacing. No count of such
-  places was made; ``signoff``'s routing check holds every net to the LEF.
+  spacing, so a net that it routes may pass a clock wire closer than the
+  tree's double spacing. ``scripts/clock_spacing.py`` on the final DEF
+  counts 23 such pairs of wire segments among the 830 nets of the ECO's
+  420 cells and the 128 clock nets: 10 on M3 at 18 nm, 12 on M4 and 1 on
+  M5 at 24 nm, the LEF's spacing. Their coupling is in the extracted
+  parasitics that the timing reads; crosstalk on the clock was not
+  analysed. The script reads wire segments only, not vias or patches.
 - Why a router session reads back markers on the double-spacing nets that
   the routing session did not report was not found.
 - The dynamic drop at the clk_core edge was not measured (plan, section

@@ -102,8 +102,10 @@ Open:
   Three structures were tried (record 10); run 16 has 95.5 ps, and
   `signoff`'s own skew figure is 52.6 ps.
 - The ECO route holds the clock nets that it does not open to the LEF's
-  spacing, so a rerouted net may pass a clock wire at the LEF's spacing
-  rather than the tree's double spacing. Such places were not counted.
+  spacing, so in run 16 23 wire segments of its nets pass a clock wire at
+  the LEF's spacing rather than the tree's double spacing
+  (`scripts/clock_spacing.py`, record 16). Crosstalk on the clock was not
+  analysed.
 - Why a fresh router session reads back about 315 spacing markers on the
   clock nets with the double-spacing rule, which the routing session did
   not report, was not found (records 12 and 14).
