@@ -243,7 +243,8 @@ Unchecked
   420 cells and the 128 clock nets: 10 on M3 at 18 nm, 12 on M4 and 1 on
   M5 at 24 nm, the LEF's spacing. Their coupling is in the extracted
   parasitics that the timing reads; crosstalk on the clock was not
-  analysed. The script reads wire segments only, not vias or patches.
+  analysed. The script reads wire segments only, not vias or patches; it
+  was seen to fail on a DEF with an unreadable line in its NETS section.
 - Why a router session reads back markers on the double-spacing nets that
   the routing session did not report was not found.
 - The dynamic drop at the clk_core edge was not measured (plan, section
