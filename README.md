@@ -158,7 +158,7 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit 7cc7c71 with an empty HOME it passed in 12 minutes.
+clone of commit ae93553 with an empty HOME it passed in 10 minutes.
 
 `make signoff` rebuilds the design to GDS, through the ECO and Vt stages,
 builds the hand-off views, and runs `signoff` and the own checks side by
