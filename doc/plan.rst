@@ -1002,11 +1002,11 @@ therefore repairs once more on extracted wires, in three steps.
                          capacitance, setup by sizing and hold by buffers, to
                          the margin, with every unchanged cell held in place
    Routing               Only the changed nets are routed again. The clock
-                         nets that are not opened keep their wires, and their
-                         double-spacing rule is lifted for the route and put
-                         back after it. A pin that the router finds without
-                         access point has its net opened too, and the route
-                         is repeated.
+                         nets keep their wires, and their double-spacing rule
+                         drops to the LEF's spacing on M1 and M2 for the
+                         route and is put back after it. A pin that the
+                         router finds without access point has its net
+                         opened too, and the route is repeated.
    Vt                    Endpoints still under the margin after the route take
                          a slower Vt variant of the cells on their worst path,
                          launching register first. The variants differ only in
@@ -1021,8 +1021,12 @@ report (runs, record 12). Each of them lies on a clock net with the tree's
 double-spacing rule, whose wires the router's checker, holding them to
 the LEF's spacing, finds clean (runs, record 14). With the rule in force
 the ECO's router tried to mend those markers, ripped up untouched nets
-around them and stopped in DRT-1231 on one of their pins; lifting the
+around them and stopped in DRT-1231 on one of their pins. Lifting the
 rule on the clock nets that the stage does not open took the route to 0
-markers in one attempt (runs, record 16). The ECO stage still reports its
+markers in one attempt (runs, record 16), but left 23 wire segments of
+new nets beside clock wires at the LEF's spacing on M3 to M5. Every marker
+lies on M1 or M2, so the rule now drops to the LEF's spacing on those two
+layers only: on the same database the route again ended at 0 markers in
+one attempt, and one segment on M2 is left (runs, record 17). The ECO stage still reports its
 markers on the nets that it routed apart from the rest, and the
 sign-off's routing check and DRC judge the result.

@@ -203,21 +203,24 @@ lap "legalization and global routing"
 # with no net opened, reports 315 of that kind before any change. The
 # router's markers are therefore counted apart: those on nets that this
 # stage routed, and the rest.
-# Clock nets that this stage does not open keep their double-spaced wires,
-# but their non-default rule is lifted for this route and put back after it.
-# With the rule in force the router reads back about 315 spacing markers
-# between those wires and the rails, where the layout meets the LEF's
-# spacing, and from its second iteration on rips up untouched nets around
-# them. That is where it stopped in DRT-1231, each time on another pin that
-# no change had touched. A clock net that is opened keeps its rule.
+# The clock tree's rules drop to the LEF's spacing on M1 and M2 for this
+# route and are put back after it. With double spacing there the router
+# reads back about 315 markers between clock wires and the rails, where the
+# layout meets the LEF's spacing, and from its second iteration on rips up
+# untouched nets around them, which is where it stopped in DRT-1231. From
+# M3 up the rules stay, so new wires keep double spacing to the clock.
 set clock_rules {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
-        lappend clock_rules $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
+set tech [[ord::get_db] getTech]
+foreach rule [$block getNonDefaultRules] {
+    foreach name {M1 M2} {
+        set layer_rule [$rule getLayerRule [$tech findLayer $name]]
+        if {$layer_rule ne "NULL"} {
+            lappend clock_rules $layer_rule [$layer_rule getSpacing]
+            $layer_rule setSpacing [[$tech findLayer $name] getSpacing]
+        }
     }
 }
-utl::info FLW 952 "eco: non-default rule lifted on [expr {[llength $clock_rules] / 2}] nets"
+utl::info FLW 952 "eco: M1 and M2 spacing of [llength [$block getNonDefaultRules]] non-default rules set to the LEF's"
 
 proc route_changes {label} {
     set report $::env(REPORTS_DIR)/5_4_eco_drc_$label.rpt
@@ -328,8 +331,8 @@ if {[dict size $touched] > 0} {
     set routing "incremental, $attempts attempt[expr {$attempts > 1 ? "s" : ""}]"
     set markers [count_markers $report $touched]
 }
-foreach {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
+foreach {layer_rule spacing} $clock_rules {
+    $layer_rule setSpacing $spacing
 }
 lap "detailed routing"
 

@@ -5,8 +5,8 @@
 """Count the places where a net that the ECO stage routed passes a clock
 net with a non-default rule closer than that rule's spacing.
 
-The ECO route lifts the rule from the clock nets that it does not open, so
-its new wires are held only to the LEF's spacing next to them. This script
+The ECO route holds the clock nets only to the LEF's spacing on M1 and M2,
+so its new wires can pass them closer than the rule there. This script
 reads the final DEF, takes the nets of every cell that the ECO report lists
 as added or resized, and measures the gap from each of their wire segments
 to the wire segments of every net with a rule, layer by layer.
