@@ -1,6 +1,6 @@
 # santolina.lef : hand-off view of santolina
 # Generator : make views (flow/views.tcl)
-# Commit    : e11e0755bba7fb1d0e6b57a7eff86a288a65ed8d
+# Commit    : fe0f492cc0eb46a8179eb84953a9cd257e9e8147
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
