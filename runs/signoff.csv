@@ -13,8 +13,8 @@ santolina,exceptions,5
 santolina,hold_slack_ns,0.015002
 santolina,max_delays_ns,0.5
 santolina,period_ns,1
-santolina,power_mw,29.1858
-santolina,setup_slack_ns,0.074337
+santolina,power_mw,29.1857
+santolina,setup_slack_ns,0.074292
 santolina,synth_cells,48209
 santolina,timed_endpoints,26814
-santolina,wire_length_um,251429
+santolina,wire_length_um,251431
