@@ -5,15 +5,16 @@ signoff runs the kit's DRC deck on a sample of the die's windows (36, or a
 fifth of them) and writes each window's clipped layout as
 drc/windowN.gds in its output folder; --seed draws another sample. This
 script reads those files from one or more signoff output folders, places
-each window on the die's grid of windows by the centre of its V1 shapes,
-and prints how many distinct windows each folder adds and the union.
+each window on the die's grid of windows by the centre of its V1 shapes
+(or of its M1 and M2 shapes where it has no V1), and prints how many
+distinct windows each folder adds and the union.
 
 Run with the klayout module's Python ($PYTHON_EXE):
   $PYTHON_EXE scripts/drc_windows.py --columns 18 --rows 12 \\
       --die 173.124 116.640 build/signoff/full build/signoff/drc_seed1 ...
 
-A folder without window files, or a window without V1 shapes, fails the
-run.
+A folder without window files, or a window without V1, M1 and M2 shapes,
+fails the run.
 """
 
 import argparse
@@ -24,20 +25,27 @@ import sys
 import klayout.db as kdb
 
 V1 = (21, 0)   # the platform's GDS layer of V1
+M1 = (19, 0)
+M2 = (20, 0)
 
 
+# A window over a strap or a macro's edge can hold no V1 at all: M1 and M2
+# place it then.
 def window_of(path, width, height):
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
-    index = layout.find_layer(*V1)
-    if index is None:
-        raise SystemExit(f"drc_windows: {path} has no V1 layer")
     box = kdb.Box()
-    for shape in top.shapes(index).each():
-        box += shape.bbox()
+    for layers in ([V1], [M1, M2]):
+        for layer in layers:
+            index = layout.find_layer(*layer)
+            if index is not None:
+                for shape in top.shapes(index).each():
+                    box += shape.bbox()
+        if not box.empty():
+            break
     if box.empty():
-        raise SystemExit(f"drc_windows: {path} has no V1 shape")
+        raise SystemExit(f"drc_windows: {path} has no V1, M1 or M2 shape")
     box = box.to_dtype(layout.dbu)
     centre_x = (box.left + box.right) / 2
     centre_y = (box.bottom + box.top) / 2
