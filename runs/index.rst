@@ -65,4 +65,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         ECO route and Vt             clean clone                         FF             router   route 1 attempt, 22 min;
         fixes, release 1.1                                                              markers  SIGNOFF PASS with
                                                                                                  --record and --release
+   17   Clock rule kept     527ed54  sign-off,     +74.3       0         +15.0 ps at    0        7,825 um2 of cells; one
+        from M3 in the               clean clone,                        FF             router   make signoff from empty,
+        ECO route; closing           one go                                             markers  1 h 38 min, SIGNOFF PASS;
+        run, release 1.2                                                                         --release at b38113d
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================
