@@ -98,12 +98,12 @@ root makes up for its smaller tree (plan, section 14), so the chip can
 drive the two pins from points of equal delay. In run 09, before the
 chain, the insertion delay was 259.3 ps on clk_core and 89.9 ps on clk_cfg
 at SS (runs, record 09). With the chain, the
-routed tree of run 16 has a mean insertion delay of 264.4 ps on clk_core
+routed tree of run 17 has a mean insertion delay of 264.4 ps on clk_core
 and 265.5 ps on clk_cfg at SS (``scripts/clock_tree.tcl``, runs, record
-16). The Liberty models of that run, committed in handoff/, carry the latencies as clock tree
+17). The Liberty models of that run, committed in handoff/, carry the latencies as clock tree
 paths, minimum and maximum over rise and fall, as listed below.
 
-.. table:: Clock pin latencies in the Liberty models, run 16
+.. table:: Clock pin latencies in the Liberty models, run 17
 
    ========  ======  ===================  ===================
    Clock     Corner  Minimum (ps)         Maximum (ps)
@@ -111,7 +111,7 @@ paths, minimum and maximum over rise and fall, as listed below.
    clk_core  SS      226.7                318.4
    clk_core  FF      153.2                205.8
    clk_cfg   SS      253.8                305.6
-   clk_cfg   FF      154.5                173.0
+   clk_cfg   FF      154.5                173.1
    ========  ======  ===================  ===================
 
 The chip's clock tree should balance the macro's clock pins against the
@@ -150,7 +150,7 @@ Scan uses 16 chains from scan_in[k] to scan_out[k] at 100 MHz with scan_en
 held high and both clocks pulsed. The scan flip-flops have only an
 inverting output, so each chain inverts once per flip-flop (plan, section
 10.5). Every clock gate passes the clock while scan_en is high. In the
-final netlist of run 16 the chains hold 402 or 403 of the 6,434 scan
+final netlist of run 17 the chains hold 402 or 403 of the 6,434 scan
 flip-flops each, and the shift simulation of that netlist
 (``scripts/scan_flush.py``) passes every chain.
 
@@ -171,15 +171,15 @@ func constraints only, so the trial does not time the scan hops.
 
 At full load (the workload at TT in func) the macro draws 29.19 mW: 16.39
 mW in the standard cells and 12.79 mW in the six SRAMs, whose power is the
-specification's statement, not a model (``signoff`` power, run 16). In the
+specification's statement, not a model (``signoff`` power, run 17). In the
 TDD idle state the standard cells draw 1.504 mW, 9.2% of full load, and
 the macro 9.88 mW with the SRAMs' stated power (``scripts/idle_power.sh``,
-run 16). All are estimates at TT.
+run 17). All are estimates at TT.
 
 The static drop inside the macro is judged at the workload's power plus
 1.5 mW for each capture buffer and statistics set and 0.8 mW for the matrix
 and coefficient memories, fed at the 18 points a rail on the M9 straps that
-model the chip's bumps (section 2). Run 16 gives 2.676% on VDD and
+model the chip's bumps (section 2). Run 17 gives 2.676% on VDD and
 2.553% on VSS. The drop of the chip's grid adds to it, so the chip's grid
 may add at most 0.32 points on VDD and 0.44 points on VSS before the 3%
 limit. The macro holds about 34 pF of decap cells (plan, section 13.2); the

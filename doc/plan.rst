@@ -1017,16 +1017,19 @@ therefore repairs once more on extracted wires, in three steps.
 
 The router reads a routed database in a session of its own with about 315
 spacing markers on M1 and M2 that the routing session itself did not
-report (runs, record 12). Each of them lies on a clock net with the tree's
-double-spacing rule, whose wires the router's checker, holding them to
-the LEF's spacing, finds clean (runs, record 14). With the rule in force
-the ECO's router tried to mend those markers, ripped up untouched nets
-around them and stopped in DRT-1231 on one of their pins. Lifting the
-rule on the clock nets that the stage does not open took the route to 0
-markers in one attempt (runs, record 16), but left 23 wire segments of
-new nets beside clock wires at the LEF's spacing on M3 to M5. Every marker
-lies on M1 or M2, so the rule now drops to the LEF's spacing on those two
-layers only: on the same database the route again ended at 0 markers in
-one attempt, and one segment on M2 is left (runs, record 17). The ECO stage still reports its
-markers on the nets that it routed apart from the rest, and the
-sign-off's routing check and DRC judge the result.
+report (runs, record 12). Each lies on a clock net with the tree's
+double-spacing rule, between a shape near a cell pin and a rail, a pin or
+another net, at the LEF's spacing or more (runs, record 14). The router
+tapers such a net near its pins to the LEF's spacing and writes the
+tapered shapes without the rule, but reads them back as shapes under the
+rule, so a later session flags them (runs, record 17). With the rule in
+force the ECO's router tried to mend those markers, ripped up untouched
+nets around them and stopped in DRT-1231 on one of their pins. Lifting
+the rule on every layer took the route to 0 markers in one attempt (runs,
+record 16), but left 23 segments of new wires beside clock wires at the
+LEF's spacing on M3 to M5. Since all but one of the markers lie on M1 or
+M2, the rule now drops to the LEF's spacing on those two layers only. The
+route again ends at 0 markers in one attempt, and one segment on M2 is
+left (runs, record 17). The ECO stage reports its markers on the nets
+that it routed apart from the rest, and the sign-off's routing check and
+DRC judge the result.
