@@ -11,32 +11,29 @@ macros, configured over AXI4-Lite on a synchronous 500 MHz clock.
 
 ![Final layout of run 16](runs/16_final.png)
 
-*Final layout of run 16 by unit: the six macros stand in the north row in
-data-flow order, the FIR array with decap over it fills the south half,
-the engine lies to the east and the solver to the west.*
+*Final layout of runs 16 and 17 by unit (the two place every cell alike):
+the six macros stand in the north row in data-flow order, the FIR array
+with decap over it fills the south half, the engine lies to the east and
+the solver to the west.*
 
 ## Status
 
-**Release 1.1 is commit b4423cd: on a clean clone, `make signoff
-RECORD=--record` and then a separate `signoff run signoff/santolina.toml
---release` both gave SIGNOFF PASS** (run 16, record 16). It carries the
-fix of review finding R23 (commit 48df1f2): a CMD.COMMIT or TAP write
-that reaches the core in the clock in which a loop update starts is now
-answered SLVERR, where release 1.0.1 took it and filtered up to 6 words
-of the next block with the earlier taps. The design was rebuilt from
-synthesis on a clone with an empty build folder. Two faults of the stages
-after routing were found on the way and fixed: the ECO route lifts the
-clock nets' double-spacing rule (one attempt, 0 router markers, 22 min
-instead of three attempts, 749 markers and 84 min), and the Vt stage
-repeats its swaps until a pass swaps nothing (hold at FF +15.0 ps instead
-of +14.1).
+**Release 1.2 is commit b38113d: on a clone of commit 527ed54 with an empty
+build folder, one `make signoff` from synthesis to sign-off ended SIGNOFF
+PASS** (run 17, 1 h 38 min, record 17), and a separate `signoff run
+--release` on the same build ended SIGNOFF PASS with nothing open. Release
+1.2 keeps the clock tree's double-spacing rule from M3 up while the ECO
+stage routes its changes (commit b2f6e14). Release 1.1 lifted it on every
+layer, so 23 segments of the ECO's wires passed clock wires at the LEF's
+spacing; one is left, on M2. The cause of the router's false spacing
+markers on the clock nets, which made the lift necessary, was found
+(record 17).
 
-The figures below come from run 16: the build and `make signoff` of
-commit 991ba22 on the clean clone, whose design and views b4423cd holds
-unchanged, and the `--release` run at b4423cd. Run 13's are those of
-release 1.0.1.
+The figures below come from run 17. The design is that of release 1.1
+but for the wires of the ECO's 830 nets and the Vt swaps, and every
+figure that both runs give lies within 0.1 ps or 0.1% of run 16's.
 
-| Target | Limit | Run 16 | Source | Run 13 |
+| Target | Limit | Run 17 | Source | Run 16 |
 |---|---|---|---|---|
 | Throughput | 2 samples a clock | 2.0 | signoff bench, workload | 2.0 |
 | Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | signoff bench | 6 |
@@ -45,26 +42,29 @@ release 1.0.1.
 | Netlists against the model | bit for bit | gatesim passes on both netlists; equiv passes | signoff gatesim, equiv | passes |
 | Coverage, lines and branches | 90% | 100%, 100% (3 of 684 points excluded with reasons) | signoff coverage | 100%, 100% |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 90.0%; same 4 survivors | signoff mutants | 93.3%, 90.0% |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +74.3 ps | signoff slack | +114.9 ps |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +74.3 ps | signoff slack | +74.3 ps |
 | Hold at FF | 8 ps uncertainty, plan margin 15 ps | +15.0 ps, margin met | signoff slack | +15.0 ps |
-| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner (shift setup +169.3 ps) | signoff slack | met |
-| Port budgets | 400, 450, 1,000 ps | met; port skew 13.4 ps clk_core, 4.8 ps clk_cfg | signoff sdc, clocks | met, 23.8 ps |
-| Clock insertion delay | under 300 ps (plan) | 264.4 ps clk_core, 265.5 ps clk_cfg (within 30 ps: met) | scripts/clock_tree.tcl | 268.7, 271.5 ps |
-| clk_core skew | 50 ps (plan, as scripts/clock_tree.tcl counts it) | 95.5 ps, missed | scripts/clock_tree.tcl | 93.9 ps |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner (shift setup +169.2 ps) | signoff slack | met |
+| Port budgets | 400, 450, 1,000 ps | met; port skew 13.4 ps clk_core, 4.7 ps clk_cfg | signoff sdc, clocks | met, 13.4 ps |
+| Clock insertion delay | under 300 ps (plan) | 264.4 ps clk_core, 265.5 ps clk_cfg (within 30 ps: met) | scripts/clock_tree.tcl | 264.4, 265.5 ps |
+| clk_core skew | 50 ps (plan, as scripts/clock_tree.tcl counts it) | 95.5 ps, missed | scripts/clock_tree.tcl | 95.5 ps |
 | Outline | 1.5:1, 53%, die 19,800 to 20,200 um2 | 168.804 x 112.320 um core, 20,193 um2 die | signoff size, goals | same outline |
 | Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | scripts/check_floorplan.py | passes |
 | Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations; the ECO route ends at 0 router markers | signoff routing, flow/eco.tcl report | 0 |
 | LVS | clean | passes, 0 opens and 0 shorts | signoff lvs | passes |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in each of seven draws, 141 of 216 windows (run 16) | signoff drc, --seed | 0 |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in each of 13 draws, 164 of 216 windows | signoff drc, --seed | 0, 141 windows |
 | Antennas | clean | N/A, ASAP7 has no antenna rules | signoff antenna | N/A |
-| Static IR drop | 3% per rail | 2.676% VDD, 2.553% VSS | signoff ir | 2.877%, 2.643% |
-| Vt mix | SLVT at most 35% | 6.3% | scripts/vt_mix.py | 9.0% |
-| Idle power | 15% of full load | 9.2% (1.504 mW against 16.393 mW), TDD idle state | scripts/idle_power.sh | 9.1% |
-| Power, workload at TT | estimate | 29.19 mW, 12.79 mW of it in the SRAMs | signoff power | 29.21 mW |
+| Static IR drop | 3% per rail | 2.676% VDD, 2.553% VSS | signoff ir | 2.676%, 2.553% |
+| Vt mix | SLVT at most 35% | 6.3% | scripts/vt_mix.py | 6.3% |
+| Idle power | 15% of full load | 9.2% (1.504 mW against 16.393 mW), TDD idle state | scripts/idle_power.sh | 9.2% |
+| Power, workload at TT | estimate | 29.19 mW, 12.79 mW of it in the SRAMs | signoff power | 29.19 mW |
+| Crosstalk, Miller bound | none set | setup +20.6 ps at SS; hold -21.3 ps at FF, 87 endpoints (70 at SRAM pins) | scripts/coupling_bound.tcl | not run |
 
 Power and drop rest on the SRAMs' typical views and the SRAM powers that
 the specification states, so they are estimates, as are the paths through
-the SRAMs.
+the SRAMs. The crosstalk figures are a bound with every neighbour
+switching against (late) or with (early) its victim at once, not a
+signal-integrity analysis.
 
 ## Closed and open
 
@@ -95,33 +95,47 @@ markers on the clock nets with the double-spacing rule (record 16); the
 Vt stage's single pass; the TAP sweep of commit_window now writes every
 TAP register.
 
+Closed in run 17: one `make signoff` from an empty build folder on a
+clean clone ends SIGNOFF PASS with the committed views rebuilt bit for
+bit; the ECO route keeps the clock rule from M3 up (23 segments of its
+wires at the LEF's spacing beside clock wires in run 16, 1 in run 17);
+the cause of the false markers, which is that the router writes the
+tapered clock shapes near each pin without the rule and a later session
+reads them back under it (record 17); a Miller-factor bound on crosstalk.
+
 Open:
 
 - clk_core skew at most 50 ps as `scripts/clock_tree.tcl` counts it (late
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
-  Three structures were tried (record 10); run 16 has 95.5 ps, and
-  `signoff`'s own skew figure is 52.6 ps.
-- The ECO route holds the clock nets that it does not open to the LEF's
-  spacing, so in run 16 23 wire segments of its nets pass a clock wire at
-  the LEF's spacing rather than the tree's double spacing
-  (`scripts/clock_spacing.py`, record 16). Crosstalk on the clock was not
-  analysed.
-- Why a fresh router session reads back about 315 spacing markers on the
-  clock nets with the double-spacing rule, which the routing session did
-  not report, was not found (records 12 and 14).
+  Three structures were tried (record 10); run 17 has 95.5 ps, and
+  `signoff`'s own skew figure is 52.5 ps.
+- Crosstalk was bounded, not analysed. With every neighbour switching
+  with the victim on early paths and against it on late ones, hold at FF
+  reads -21.3 ps at 87 endpoints, 70 of them SRAM inputs, and the worst
+  register at -6.5 ps (`scripts/coupling_bound.tcl`, record 17). The
+  bound knows no switching windows, and no signal-integrity timer is on
+  this machine; the 15 ps hold margin does not cover the bound.
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
   measured.
 - R21: the test enable of a statistics gate stuck at 1 survives, since the
   bench may not reach into the design.
 - Power, static drop and the paths through the SRAMs rest on typical-only
-  SRAM views, so they are estimates. The DRC deck has run on 141 of the
-  die's 216 windows of run 16's GDS over its draws (record 16). Decap
+  SRAM views, so they are estimates. The DRC deck has run on 164 of the
+  die's 216 windows of run 17's GDS over 13 draws (record 17). Decap
   capacitance is an estimate from an ngspice analysis of the cells.
 
 Flat timing across levels does not apply, because the macro is flat.
 
 ## Releases
+
+Release 1.2 is commit b38113d, with the hand-off views of run 17 in handoff/
+(committed at 527ed54). A clone of 527ed54 with an empty build folder ran
+`make signoff` in one go (1 h 38 min), and its rebuilt check found every
+committed view equal to the one built afresh. Brought to b38113d, which
+adds only documents, analysis scripts and the record of figures, the same
+build gave SIGNOFF PASS under `signoff run signoff/santolina.toml
+--release` with an output folder of its own (11 min), record 17.
 
 Release 1.1 is commit b4423cd, with the hand-off views of run 16 in
 handoff/. A clone with an empty build folder ran `make final` from
@@ -130,8 +144,8 @@ and `make` redid only the stages whose inputs changed. At 991ba22 `make
 views` and `make handoff` gave the committed views; at b4423cd `make
 signoff RECORD=--record` (31 min) and then `signoff run
 signoff/santolina.toml --release` with an output folder of its own
-(18 min) both ended SIGNOFF PASS, with the figures of the table above
-(record 16).
+(18 min) both ended SIGNOFF PASS, with the figures of run 16 in the
+table above (record 16).
 
 Release 1.0.1 is commit 45816c7, with the hand-off views of run 13 in
 handoff/ written again with the SDC's derate lines sorted. On the clean
@@ -158,14 +172,13 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit ae93553 with an empty HOME it passed in 10 minutes.
+clone of commit b38113d with an empty HOME it passed in 7 minutes; the
+commits after it change documents only.
 
 `make signoff` rebuilds the design to GDS, through the ECO and Vt stages,
 builds the hand-off views, and runs `signoff` and the own checks side by
-side, then the idle power (run 16: 31 min from the final database). A
-clean rebuild to the final database takes about 2 h 3 min (run 16, with
-the stages of b4423cd): 1 h 33 min to detailed routing, 22 min in the
-ECO stage, 2 min in the Vt stage and 6 min in the final stage. `RECORD=--record` writes the run's
+side, then the idle power. From an empty build folder it took 1 h 38 min on this
+machine (run 17): 55 min to the routed database, 17.5 min in the ECO stage, 2.5 in the Vt stage, 4 in the final stage and 18.5 for the views, `signoff` and the own checks. `RECORD=--record` writes the run's
 figures to runs/signoff.csv, and `RECORD=--release` applies the release
 bars. The stages can be run one at a time: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco`, `eco_vt` and `final`, each redone
@@ -178,7 +191,7 @@ SPEF, GDS), `make check-views` and `make four-path-trial` check them, and
 manifest that lists every view's size and SHA-256. The netlist, SPEF and
 GDS are never committed: `make final views` rebuilds them from the
 committed files, and the manifest gives the SHA-256 that they must have.
-handoff/ holds the views of run 16. `make check-floorplan` checks the
+handoff/ holds the views of run 17. `make check-floorplan` checks the
 floorplan and scan targets.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
