@@ -133,7 +133,7 @@ Release 1.2 is commit b38113d, with the hand-off views of run 17 in handoff/
 (committed at 527ed54). A clone of 527ed54 with an empty build folder ran
 `make signoff` in one go (1 h 38 min), and its rebuilt check found every
 committed view equal to the one built afresh. Brought to b38113d, which
-adds only documents, analysis scripts and the record of figures, the same
+adds only the record of figures and a fix to an analysis script, the same
 build gave SIGNOFF PASS under `signoff run signoff/santolina.toml
 --release` with an output folder of its own (11 min), record 17.
 
