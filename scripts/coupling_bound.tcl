@@ -5,7 +5,14 @@
 #   openroad -no_init -no_splash -threads 4 -exit scripts/coupling_bound.tcl
 # COUPLING_ODB, COUPLING_SDC, COUPLING_SPEF_SS, COUPLING_SPEF_FF and
 # COUPLING_OUT override the build folder's final database, flow/santolina.sdc,
-# signoff's extracted SPEFs and build/coupling.
+# signoff's extracted SPEFs and build/coupling. With COUPLING_REQUIRE=1 the
+# script is a check: it fails unless hold at FF and setup at SS are at least
+# 0 ps in the window, in func and in shift (`make coupling-bound`).
+#
+# At FF, each hold endpoint under 0 in the window has its loss against
+# factor 1 split into launch clock, data path, capture clock and the rest,
+# with the nets of each part that couple most (flow/spef_coupling.py); the
+# table goes to COUPLING_OUT/FF_MODE_cause.txt.
 #
 # The coupling capacitance is grounded at factor 0, 1 and 2, and then at 2
 # on late paths and 0 on early ones in one session (the window, held against
@@ -340,6 +347,158 @@ proc rank_clock_nets {spef cap_unit} {
     dict set ::result clock_totals [concat [llength $rows] $totals $unresolved]
 }
 
+# ----------------------------------------------------------------------------
+# Cause of the hold loss under the window
+# ----------------------------------------------------------------------------
+
+# Nets that the input pins of a path's pins sit on, in order, each once
+proc path_nets {path} {
+    set nets {}
+    if {$path eq "NULL" || $path eq ""} {
+        return $nets
+    }
+    foreach pin [$path pins] {
+        if {[get_property $pin direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL" && [get_full_name $net] ni $nets} {
+            lappend nets [get_full_name $net]
+        }
+    }
+    return $nets
+}
+
+# The hold path of one endpoint: {slack arrival required capture
+# launch_pin launch_nets data_nets capture_nets} in ps, capture being the
+# capture clock's latency. The path's pins run from the endpoint back to the
+# clock source, so the first clock pin met is the launching register's (none
+# from a port). The capture clock's nets are taken only with one parasitic
+# set loaded (capture_nets 1): with -min and -max sets, target_clk_path
+# crashes OpenROAD 26Q2 at SRAM endpoints.
+proc hold_parts {end {capture_nets 0}} {
+    set slack    [sta::time_sta_ui [$end slack]]
+    set arrival  [sta::time_sta_ui [$end data_arrival_time]]
+    set required [sta::time_sta_ui [$end data_required_time]]
+    set capture  [sta::time_sta_ui [$end target_clk_delay]]
+    set launch_pin ""
+    set launch_nets {}
+    set data_nets {}
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "input"} continue
+        set clock_pin [sta::is_clock $pin]
+        if {$clock_pin && $launch_pin eq ""} {
+            set launch_pin $pin
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} continue
+        set name [get_full_name $net]
+        if {$clock_pin} {
+            if {$name ni $launch_nets} {
+                lappend launch_nets $name
+            }
+        } elseif {$name ni $data_nets} {
+            lappend data_nets $name
+        }
+    }
+    set capture_nets [expr {$capture_nets ? [path_nets [$end target_clk_path]] : {}}]
+    return [list $slack $arrival $required $capture $launch_pin $launch_nets $data_nets $capture_nets]
+}
+
+# Parts of each endpoint's hold path in the parasitics loaded now, as
+# {slack launch data capture rest launch_nets data_nets capture_nets}: rest
+# is the required time less the capture latency. The launch latency is the
+# early clock arrival at the launching register's pin, asked only once every
+# path has been read, since that query makes the timer search again and
+# frees the path ends found so far.
+proc hold_rows {pairs capture_nets} {
+    set raw {}
+    foreach pair $pairs {
+        lassign $pair pin start
+        lappend raw [hold_parts [hold_end $pin $start] $capture_nets]
+    }
+    set rows {}
+    foreach item $raw {
+        lassign $item slack arrival required capture launch_pin launch_nets data_nets capture_list
+        set launch 0.0
+        if {$launch_pin ne ""} {
+            set launch [get_property $launch_pin arrival_min_rise]
+            if {![string is double -strict $launch] || abs($launch) > 1e6} {
+                give_up "no early clock arrival at [get_full_name $launch_pin] ($::session)"
+            }
+        }
+        lappend rows [list $slack $launch [expr {$arrival - $launch}] $capture [expr {$required - $capture}] \
+                          $launch_nets $data_nets $capture_list]
+    }
+    return $rows
+}
+
+# The worst hold path to an endpoint, from the given startpoint where it has
+# one (a check whose startpoint is its endpoint has none)
+proc hold_end {pin start} {
+    set ends {}
+    if {$start ne $pin} {
+        set ends [find_timing_paths -path_delay min -from $start -to $pin -group_path_count 1 -endpoint_path_count 1]
+    }
+    if {[llength $ends] == 0} {
+        set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    }
+    if {[llength $ends] == 0} {
+        give_up "no hold path to [get_full_name $pin] ($::session)"
+    }
+    return [lindex $ends 0]
+}
+
+# For each hold endpoint under 0 in the window (loaded now), its path at the
+# window and, from the same startpoint, at factor 1 (read again here). The
+# rows go to the result; the nets of each class go to the coupling list.
+proc hold_cause {spef} {
+    set rows {}
+    set found [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000000 -endpoint_path_count 1]
+    set pairs {}
+    foreach end $found {
+        lappend pairs [list [$end pin] [get_property $end startpoint]]
+    }
+    dict set ::result cause_count [llength $pairs]
+    if {[llength $pairs] == 0} {
+        dict set ::result cause {}
+        dict set ::result cause_coupling {}
+        return
+    }
+    set windows [hold_rows $pairs 0]
+    read_parasitics $spef
+    set ones [hold_rows $pairs 1]
+    set table {}
+    set nets {}
+    foreach pair $pairs window $windows one $ones {
+        lassign $pair pin start
+        lappend table [list [get_full_name $pin] [get_full_name $start] $one $window]
+        foreach index {5 6 7} {
+            foreach net [lindex $one $index] {
+                dict set nets $net 1
+            }
+        }
+    }
+    # Coupling of every net on those paths, from the SPEF at factor 1
+    set list_file $::env(COUPLING_OUT)/[string map {: _} $::session]_cause_nets.txt
+    set coupling_file $::env(COUPLING_OUT)/[string map {: _} $::session]_cause_coupling.tsv
+    set stream [open $list_file w]
+    puts $stream [join [dict keys $nets] \n]
+    close $stream
+    set helper [file join [file dirname [file dirname [file normalize [info script]]]] flow spef_coupling.py]
+    if {[catch {exec python3 $helper $spef $list_file $coupling_file --top 3} message]} {
+        give_up "coupling of the hold paths' nets: $message"
+    }
+    set coupling {}
+    set stream [open $coupling_file]
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line \t] net ground total listed aggressors
+        dict set coupling $net [list $total [lindex [split $aggressors ,] 0]]
+    }
+    close $stream
+    dict set ::result cause $table
+    dict set ::result cause_coupling $coupling
+}
+
 proc worker {} {
     global sinks arrivals_of
     set ::session $::env(COUPLING_SESSION)
@@ -486,11 +645,16 @@ proc worker {} {
     read_parasitics [dict get $scaled 2] -max
     read_parasitics [dict get $scaled 0] -min
     measure window 2 0
+    if {[string match FF:* $::session]} {
+        hold_cause $spef
+    }
 
     # The largest change of one sink's arrival between factors 0 and 2
     foreach clock [dict keys $sinks] {
         set largest -1
         set register_largest -1
+        set sram_largest -1
+        set sram_where -
         dict for {pin times} [dict get $arrivals_of 0 $clock] {
             lassign $times early0 late0
             lassign [dict get $arrivals_of 2 $clock $pin] early2 late2
@@ -504,9 +668,14 @@ proc worker {} {
                     set register_largest [expr {abs($change)}]
                     set register_where $pin
                 }
+                if {$sram && abs($change) > $sram_largest} {
+                    set sram_largest [expr {abs($change)}]
+                    set sram_where $pin
+                }
             }
         }
-        dict set ::result sink_change $clock [list $largest $where $register_largest $register_where]
+        dict set ::result sink_change $clock [list $largest $where $register_largest $register_where \
+                                                  $sram_largest $sram_where]
     }
 
     if {[setting COUPLING_RANK 0]} {
@@ -753,6 +922,95 @@ proc driver {} {
     report $results $margin [expr {[clock seconds] - $started}]
 }
 
+# Loss of each hold endpoint under 0 in the window against factor 1, split
+# into launch clock (earlier), data path (faster), capture clock (later) and
+# the rest (hold time and common path), with the nets of each part that
+# couple most and their largest aggressor; the full table goes to a file
+proc report_cause {session result out} {
+    set table [dict get $result cause]
+    set coupling [dict get $result cause_coupling]
+    set file $out/[string map {: _} $session]_cause.txt
+    set stream [open $file w]
+    puts $stream "Hold endpoints under 0 ps at $session in the window (late 2, early 0), against factor 1; ps"
+    puts $stream "loss = launch + data + capture + rest: launch clock earlier, data path faster, capture clock later, hold time and common path"
+    puts $stream [format "%-56s %7s %7s %6s %6s %6s %6s %6s  %-8s %s" endpoint "f1" window loss launch data capture rest main "most coupled net of the main part (fF) <- its largest aggressor (fF)"]
+    set classes {launch data capture rest}
+    set count [dict create launch 0 data 0 capture 0 rest 0]
+    set total [dict create launch 0.0 data 0.0 capture 0.0 rest 0.0]
+    set aggressors {}
+    set srams 0
+    foreach row $table {
+        lassign $row pin start one window
+        lassign $one s1 l1 d1 c1 r1 launch_nets data_nets capture_nets
+        lassign $window sw lw dw cw rw
+        set parts [dict create launch [expr {$l1 - $lw}] data [expr {$d1 - $dw}] \
+                       capture [expr {$cw - $c1}] rest [expr {$rw - $r1}]]
+        set main launch
+        foreach class $classes {
+            dict set total $class [expr {[dict get $total $class] + [dict get $parts $class]}]
+            if {[dict get $parts $class] > [dict get $parts $main]} {
+                set main $class
+            }
+        }
+        dict incr count $main
+        set worst_net ""
+        set worst_value -1
+        foreach class {launch data capture} nets [list $launch_nets $data_nets $capture_nets] {
+            foreach net $nets {
+                if {![dict exists $coupling $net]} continue
+                lassign [dict get $coupling $net] value top
+                if {$top ne ""} {
+                    lassign [split $top :] name fF
+                    dict lappend aggressors $class [list $net $value $name $fF]
+                }
+                if {$class eq $main && $value > $worst_value} {
+                    set worst_value $value
+                    set worst_net "[unescape $net] ([format %.2f $value]) <- [unescape $top]"
+                }
+            }
+        }
+        puts $stream [format "%-56s %+7.1f %+7.1f %6.1f %6.1f %6.1f %6.1f %6.1f  %-8s %s" [unescape $pin] $s1 $sw \
+                          [expr {$s1 - $sw}] {*}[dict values $parts] $main $worst_net]
+        puts $stream [format "    from %s" [unescape $start]]
+    }
+    puts $stream ""
+    puts $stream "Nets of each part by coupling at factor 1 (each net once), with the largest aggressor"
+    foreach class {launch data capture} {
+        set seen {}
+        set rows {}
+        if {[dict exists $aggressors $class]} {
+            foreach item [dict get $aggressors $class] {
+                if {[dict exists $seen [lindex $item 0]]} continue
+                dict set seen [lindex $item 0] 1
+                lappend rows $item
+            }
+        }
+        puts $stream "  $class: [llength $rows] nets"
+        foreach item [lrange [lsort -real -decreasing -index 1 $rows] 0 11] {
+            lassign $item net value name fF
+            puts $stream [format "    %-48s %6.2f fF  <- %s (%s fF)" [unescape $net] $value [unescape $name] $fF]
+        }
+    }
+    close $stream
+
+    set n [llength $table]
+    puts ""
+    puts "Hold loss under the window at $session, $n endpoints under 0, against factor 1 (full table: $file)"
+    puts [format "  %-8s %10s %12s %12s" part "main cause" "mean loss" "largest"]
+    foreach class $classes {
+        set largest 0.0
+        foreach row $table {
+            lassign $row pin start one window
+            set index [lsearch $classes $class]
+            set value [expr {$class in {launch data} ? [lindex $one [expr {$index + 1}]] - [lindex $window [expr {$index + 1}]]
+                                                      : [lindex $window [expr {$index + 1}]] - [lindex $one [expr {$index + 1}]]}]
+            set largest [expr {max($largest, $value)}]
+        }
+        puts [format "  %-8s %10d %10.1f ps %10.1f ps" $class [dict get $count $class] \
+                  [expr {$n ? [dict get $total $class] / $n : 0}] $largest]
+    }
+}
+
 proc report {results margin seconds} {
     puts ""
     puts "Slack in ps at each coupling factor (window: late paths 2, early paths 0)"
@@ -772,8 +1030,8 @@ proc report {results margin seconds} {
 
     puts ""
     puts "Rising clock arrival at register and SRAM clock pins, ps (earliest early, latest late)"
-    puts "  (dt: the largest change of one sink's early or late arrival from factor 0 to 2, all sinks and registers alone)"
-    puts [format "  %-9s %-9s %6s %17s %17s %17s %17s %7s %7s" session clock sinks "factor 1" "factor 0" "factor 2" "window" "dt" "dt reg"]
+    puts "  (dt: the largest change of one sink's early or late arrival from factor 0 to 2, at SRAM clock pins and at registers; -1: none)"
+    puts [format "  %-9s %-9s %6s %17s %17s %17s %17s %7s %7s" session clock sinks "factor 1" "factor 0" "factor 2" "window" "dt SRAM" "dt reg"]
     dict for {session result} $results {
         dict for {clock count} [dict get $result sinks] {
             set cells {}
@@ -781,9 +1039,9 @@ proc report {results margin seconds} {
                 lassign [dict get $result runs $label clocks $clock] earliest latest
                 lappend cells [format "%.1f-%.1f" $earliest $latest]
             }
-            lassign [dict get $result sink_change $clock] change pin register_change register_pin
+            lassign [dict get $result sink_change $clock] change pin register_change register_pin sram_change sram_pin
             puts [format "  %-9s %-9s %6d %17s %17s %17s %17s %7.1f %7.1f  %s, %s" $session $clock $count {*}$cells \
-                      $change $register_change $pin $register_pin]
+                      $sram_change $register_change $sram_pin $register_pin]
         }
     }
 
@@ -808,6 +1066,12 @@ proc report {results margin seconds} {
         lassign [dict get $result native_factor_2] probe seen one two
         puts [format "  read_spef -coupling_reduction_factor 2 gives %.3f fF of wire on %s (factor 1 %.3f, factor 2 %.3f fF): %s" \
                   $seen $probe $one $two [expr {abs($seen - $two) < 1e-3 * $two ? "honoured" : "not honoured, hence the scaled copies"}]]
+    }
+
+    # Cause of the hold loss at each endpoint under 0 in the window
+    dict for {session result} $results {
+        if {![dict exists $result cause]} continue
+        report_cause $session $result [setting COUPLING_OUT build/coupling]
     }
 
     # Against the margins
@@ -859,15 +1123,15 @@ proc report {results margin seconds} {
                   [dict get $u hold] $margin $verdict]
     }
     set register_largest 0
+    set sram_largest 0
     dict for {session result} $results {
         dict for {clock entry} [dict get $result sink_change] {
-            if {[lindex $entry 2] > $register_largest} {
-                set register_largest [lindex $entry 2]
-            }
+            set register_largest [expr {max($register_largest, [lindex $entry 2])}]
+            set sram_largest [expr {max($sram_largest, [lindex $entry 4])}]
         }
     }
-    puts [format "  clock: one sink's arrival moves by up to %.1f ps between factors 0 and 2 (%s), %.1f ps at a register" \
-              $largest $where $register_largest]
+    puts [format "  clock: one sink's arrival moves by up to %.1f ps between factors 0 and 2 (%s): %.1f ps at an SRAM clock pin, %.1f ps at a register" \
+              $largest $where $sram_largest $register_largest]
     set peak 0
     dict for {session result} $results {
         set peak [expr {max($peak, [dict get $result peak_gb])}]
@@ -875,6 +1139,32 @@ proc report {results margin seconds} {
     puts [format "  sessions: %s s each, peak memory %.1f GB a session" \
               [join [lmap {session result} $results {dict get $result seconds}] ", "] $peak]
     puts "coupling_bound: DONE in $seconds s, the Miller bound (aggressors aligned) against sign-off's grounded coupling"
+
+    # As a check (COUPLING_REQUIRE=1): hold at FF and setup at SS at least 0
+    # in the window, in func and shift
+    if {[setting COUPLING_REQUIRE 0]} {
+        foreach session {SS:func SS:shift FF:func FF:shift} {
+            if {![dict exists $results $session]} {
+                puts "coupling_bound: FAIL the check needs session $session"
+                exit 1
+            }
+        }
+        set misses {}
+        dict for {session result} $results {
+            set bound [dict get $result runs window]
+            if {[string match FF:* $session] && [dict get $bound hold] < 0} {
+                lappend misses "hold at $session [ps [dict get $bound hold]] ps ([dict get $bound hold_failing] endpoints under 0)"
+            }
+            if {[string match SS:* $session] && [dict get $bound setup] < 0} {
+                lappend misses "setup at $session [ps [dict get $bound setup]] ps ([dict get $bound setup_failing] endpoints under 0)"
+            }
+        }
+        if {[llength $misses]} {
+            puts "coupling_bound: FAIL in the window: [join $misses {; }]"
+            exit 1
+        }
+        puts "coupling_bound: PASS hold at FF and setup at SS at least 0 ps in the window, func and shift"
+    }
 }
 
 # ============================================================================
