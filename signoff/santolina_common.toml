@@ -13,14 +13,10 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # Implementation files
 # ----------------------------------------------------------------------------
 
-# The flow's build folder, which -D flow=... moves for a run of its own
+# The flow's build folder, which -D flow=... moves for a run of its own.
+# Each configuration names its own database and stream under [files].
 [vars]
 flow = "build/flow"
-
-[files]
-synth = "$flow/results/asap7/santolina/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/santolina/base/6_final.odb"
-gds   = "$flow/results/asap7/santolina/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,6 +8,16 @@
 
 include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
+# The flow's variant whose final database is judged: si, the signal-integrity
+# ECO of release 1.3, or base, release 1.2 (-D variant=base)
+[vars]
+variant = "si"
+
+[files]
+synth = "$flow/results/asap7/santolina/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/santolina/$variant/6_final.odb"
+gds   = "$flow/results/asap7/santolina/$variant/6_final.gds"
+
 [power]
 workload = "test=workload"
 from_ns  = "idle_start_ns"
