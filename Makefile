@@ -197,6 +197,87 @@ $(RESULTS)/6_final.gds: $(KEYS)/final
 	$(ORFS) do-6_report elapsed do-gds
 
 # ============================================================================
+# Signal-integrity ECO (release 1.3)
+# ============================================================================
+# Release 1.2's final database is changed as a released block is: the stages
+# above stay as they were, and 'make eco_si' starts from their 6_final.odb
+# (flow/eco_si.tcl). The rule step reroutes the chosen clock nets under a
+# double-spacing rule, the hold step buffers the data paths that the window
+# leaves short at FF and routes only the new nets, the Vt step keeps the
+# plan's hold margin at factor 1 by slower variants, and the check step
+# holds setup at SS. The final report, extraction and stream of the ECO database
+# run as the flow's variant 'si', in build/flow/results/asap7/santolina/si.
+
+SI_RESULTS = $(WORK)/results/asap7/santolina/si
+
+# Clock nets that couple more than this to data nets take the rule (plan,
+# section 16), and the window's hold repair aims this far above 0 (ps).
+ECO_SI_COUPLING_FF := 2.4
+ECO_SI_HOLD_MARGIN := 3
+
+ECO_SI_ENV = ECO_SI_COUPLING_FF=$(ECO_SI_COUPLING_FF) ECO_SI_HOLD_MARGIN=$(ECO_SI_HOLD_MARGIN) \
+    ROUTE_CORES=$(ROUTE_CORES)
+
+.PHONY: eco_si
+eco_si: $(SI_RESULTS)/6_final.gds
+
+$(KEYS)/eco_si_route: FORCE | $(RESULTS)/6_final.gds
+	$(call write_key,$@,(end),\
+	    $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
+	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
+	    $(ROOT)/flow/spef_coupling.py $(ROOT)/flow/spef_scale.py $(ROOT)/flow/extract.tcl,\
+	    openroad -version; echo $(ECO_SI_ENV))
+
+$(KEYS)/eco_si_hold: FORCE | $(RESULTS)/7_1_si_route.odb
+	$(call write_key,$@,(end),\
+	    $(RESULTS)/7_1_si_route.odb $(RESULTS)/7_1_si_route.sdc $(RESULTS)/7_1_si_route.spef \
+	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
+	    $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/spef_scale.py $(ROOT)/flow/extract.tcl,\
+	    openroad -version; echo $(ECO_SI_ENV))
+
+$(KEYS)/eco_si_vt: FORCE | $(RESULTS)/7_2_si_hold.odb
+	$(call write_key,$@,(end),\
+	    $(RESULTS)/7_2_si_hold.odb $(RESULTS)/7_2_si_hold.sdc $(RESULTS)/7_2_si_hold.spef \
+	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl $(ROOT)/flow/spef_scale.py,\
+	    openroad -version; echo $(ECO_SI_ENV))
+
+$(KEYS)/eco_si_final: FORCE | $(RESULTS)/7_3_si_vt.odb
+	$(call write_key,$@,(end),\
+	    $(RESULTS)/7_3_si_vt.odb $(RESULTS)/7_3_si_vt.sdc $(ROOT)/flow/layer_rc.tcl \
+	    $(ROOT)/flow/final_report.tcl $(ROOT)/flow/timing_report.tcl,\
+	    openroad -version; klayout -v)
+
+$(RESULTS)/7_1_si_route.odb: $(KEYS)/eco_si_route
+	rm -f $(RESULTS)/7_*
+	ECO_SI_STEP=route $(ECO_SI_ENV) $(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	    RUN_LOG_NAME_STEM=7_1_si_route run
+	test -f $@
+
+$(RESULTS)/7_2_si_hold.odb: $(KEYS)/eco_si_hold
+	rm -f $(RESULTS)/7_2_* $(RESULTS)/7_3_*
+	ECO_SI_STEP=hold $(ECO_SI_ENV) $(ORFS) CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	    RUN_LOG_NAME_STEM=7_2_si_hold run
+	test -f $@
+
+# The plan's margin at factor 1 by Vt swaps at FF alone, then setup at SS
+# alone; no wire changes
+$(RESULTS)/7_3_si_vt.odb: $(KEYS)/eco_si_vt
+	rm -f $(RESULTS)/7_3_*
+	ECO_SI_STEP=vt $(ECO_SI_ENV) $(ORFS) CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	    RUN_LOG_NAME_STEM=7_3_si_vt run
+	ECO_SI_STEP=check $(ECO_SI_ENV) $(ORFS) CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	    RUN_LOG_NAME_STEM=7_3_si_check run || { rm -f $@; exit 1; }
+	test -f $@
+
+$(SI_RESULTS)/6_final.gds: $(KEYS)/eco_si_final
+	rm -rf $(SI_RESULTS)
+	mkdir -p $(SI_RESULTS)
+	cp $(RESULTS)/7_3_si_vt.odb $(SI_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/7_3_si_vt.sdc $(SI_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/7_3_si_vt.sdc $(SI_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=si do-6_report elapsed do-gds
+
+# ============================================================================
 # Outline
 # ============================================================================
 # flow/outline.tcl is committed. It is made from the first synthesis when
@@ -229,6 +310,7 @@ check-floorplan:
 # signoff's early check of constraints and taps on it.
 
 SIGNOFF     = signoff run $(ROOT)/signoff/santolina.toml -j $(NUM_CORES) -D flow=$(patsubst $(ROOT)/%,%,$(WORK))
+SIGNOFF_SI  = signoff run $(ROOT)/signoff/santolina_si.toml -j $(NUM_CORES) -D flow=$(patsubst $(ROOT)/%,%,$(WORK))
 SIGNOFF_OUT = $(ROOT)/build/signoff
 
 .PHONY: ci ci-function ci-early
@@ -247,13 +329,17 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The hand-off views first, since signoff's rebuilt check compares the
-# committed ones, once handoff/ holds them, with their rebuilt copies
-# (build/views/rebuilt). Then signoff's full run on
-# the stream and the project's own checks on the final netlist, database and
-# views, side by side (four threads each), and last the idle power against
-# the full run's power. Every check runs whatever the ones before it gave,
-# each verdict goes to one list, and the target fails if any failed.
+# Release 1.3 is the signal-integrity ECO's database; release 1.2's stays
+# beside it. The hand-off views of both come first, since signoff's rebuilt
+# checks compare the committed ones (handoff/ and handoff/release_1_2/) with
+# their rebuilt copies. Then signoff's full run on release 1.3
+# (signoff/santolina_si.toml), its full run on release 1.2
+# (signoff/santolina.toml) and the project's own checks on release 1.3's
+# netlist, database and views, side by side (four threads each); then the
+# idle power against the full run's power, the crosstalk bound on release
+# 1.3 (which must pass) and on release 1.2 (which must fail), and the report
+# excerpts. Every check runs whatever the ones before it gave, each verdict
+# goes to one list, and the target fails if any failed.
 
 REPORTS  = $(WORK)/reports/asap7/santolina/base
 VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
@@ -266,32 +352,80 @@ define run_check
 if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "FAIL  $(1)" >> $(VERDICTS); fi
 endef
 
-.PHONY: signoff signoff-full signoff-own
-signoff: $(RESULTS)/6_final.gds
+.PHONY: signoff signoff-full signoff-1.2 signoff-own
+signoff: $(SI_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(VERDICTS)
 	$(call run_check,views,$(MAKE) views && { test ! -f $(HANDOFF)/MANIFEST || $(MAKE) views-rebuilt; })
-	$(MAKE) -j2 signoff-full signoff-own
+	$(call run_check,views of release 1.2,$(MAKE) views-1.2)
+	$(MAKE) -j3 signoff-full signoff-1.2 signoff-own
 	$(call run_check,idle power,$(ROOT)/scripts/idle_power.sh \
 	    $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
+	$(MAKE) -j3 coupling-checks
 	cat $(VERDICTS)
 	! grep -q '^FAIL' $(VERDICTS)
 
+# Release 1.3 (the ECO) in build/signoff/full, release 1.2 in
+# build/signoff/release_1_2
 signoff-full:
-	$(call run_check,signoff,$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/full)
+	$(call run_check,signoff,$(SIGNOFF_SI) $(RECORD) --out $(SIGNOFF_OUT)/full)
 
+signoff-1.2:
+	$(call run_check,signoff of release 1.2,$(SIGNOFF) --out $(SIGNOFF_OUT)/release_1_2)
+
+# The crosstalk bound on the ECO's database, from sign-off's extraction of
+# it: hold at FF and setup at SS at least 0 in the window, in func and shift
+# (scripts/coupling_bound.tcl). COUPLING_ODB and COUPLING_SPEF name another
+# database and the folder of its parasitics (SS.spef and FF.spef).
+COUPLING_ODB  ?= $(SI_RESULTS)/6_final.odb
+COUPLING_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
+COUPLING_OUT  ?= $(ROOT)/build/coupling
+
+.PHONY: coupling-bound coupling-checks coupling-si coupling-1.2
+coupling-bound:
+	cd $(ROOT) && COUPLING_ODB=$(COUPLING_ODB) COUPLING_OUT=$(COUPLING_OUT) COUPLING_REQUIRE=1 \
+	    COUPLING_SPEF_SS=$(COUPLING_SPEF)/SS.spef COUPLING_SPEF_FF=$(COUPLING_SPEF)/FF.spef \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/coupling_bound.tcl
+
+# In make signoff: the check on release 1.3, and the same check on release
+# 1.2's database, which it must fail (hold at FF under 0 in the window)
+coupling-checks: coupling-si coupling-1.2 excerpts
+
+# Short excerpts of both sign-off runs' reports, and the worst path of each
+# path group of release 1.3 on sign-off's parasitics, for the run record
+.PHONY: excerpts
+excerpts:
+	$(call run_check,report excerpts,\
+	    python3 $(ROOT)/scripts/signoff_excerpts.py $(SIGNOFF_OUT)/full --idle $(SIGNOFF_OUT)/idle \
+	        --title "release 1.3 (signoff/santolina_si.toml)" > $(SIGNOFF_OUT)/excerpts_1_3.txt \
+	    && python3 $(ROOT)/scripts/signoff_excerpts.py $(SIGNOFF_OUT)/release_1_2 \
+	        --title "release 1.2 (signoff/santolina.toml)" > $(SIGNOFF_OUT)/excerpts_1_2.txt \
+	    && cd $(ROOT) && PATH_EXCERPTS_ODB=$(SI_RESULTS)/6_final.odb \
+	        PATH_EXCERPTS_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef FLOW_HOME=$(FLOW_HOME) \
+	        openroad -no_init -no_splash -threads 2 -exit scripts/path_excerpts.tcl > $(SIGNOFF_OUT)/paths_1_3.txt)
+
+coupling-si:
+	$(call run_check,coupling bound,$(MAKE) coupling-bound > $(SIGNOFF_OUT)/coupling_bound.log 2>&1)
+
+coupling-1.2:
+	$(call run_check,coupling bound fails on release 1.2,! $(MAKE) coupling-bound \
+	    COUPLING_ODB=$(RESULTS)/6_final.odb COUPLING_SPEF=$(SIGNOFF_OUT)/release_1_2/parasitics \
+	    COUPLING_OUT=$(ROOT)/build/coupling_1_2 > $(SIGNOFF_OUT)/coupling_bound_1_2.log 2>&1 \
+	    && grep -q 'coupling_bound: FAIL in the window: hold' $(SIGNOFF_OUT)/coupling_bound_1_2.log)
+
+# The project's own checks on release 1.3: the ECO's netlist, database and views
 signoff-own:
-	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(RESULTS)/6_final.v \
+	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(SI_RESULTS)/6_final.v \
 	    --chains $(REPORTS)/3_scan_chains.rpt --work $(ROOT)/build/checks/scan_flush)
-	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(RESULTS)/6_final.v)
-	$(call run_check,Vt mix,python3 $(ROOT)/scripts/vt_mix.py $(RESULTS)/6_final.odb)
-	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(RESULTS)/6_final.odb \
-	    CLOCK_TREE_SPEF=$(RESULTS)/6_final.spef \
+	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(SI_RESULTS)/6_final.v)
+	$(call run_check,Vt mix,python3 $(ROOT)/scripts/vt_mix.py $(SI_RESULTS)/6_final.odb)
+	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(SI_RESULTS)/6_final.odb \
+	    CLOCK_TREE_SPEF=$(SI_RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree.tcl)
 	$(call run_check,idle power run,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
 	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) \
 	    --only power --out $(SIGNOFF_OUT)/idle)
-	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/6_final.odb")
+	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(SI_RESULTS)/6_final.odb")
 	$(call run_check,views check,$(MAKE) check-views > $(SIGNOFF_OUT)/check_views.log)
 	$(call run_check,views check on damaged views,python3 $(ROOT)/tests/views/damaged_views.py \
 	    --views $(VIEWS) --work $(ROOT)/build/checks/damaged_views)
@@ -310,12 +444,16 @@ signoff-own:
 # left empty so that no stage of the flow runs. Such views never go to
 # handoff/.
 
+# The views of release 1.3 come from the ECO's final database
+# (build/views); release 1.2's, from the final database of the stages before
+# the ECO (build/views_1_2, 'make views-1.2').
 VIEWS      ?= $(ROOT)/build/views
-VIEW_ODB   ?= $(RESULTS)/6_final.odb
-VIEW_SPEF  ?= $(RESULTS)/6_final.spef
-VIEW_GDS   ?= $(RESULTS)/6_final.gds
-VIEW_DEPS  ?= $(RESULTS)/6_final.gds
+VIEW_ODB   ?= $(SI_RESULTS)/6_final.odb
+VIEW_SPEF  ?= $(SI_RESULTS)/6_final.spef
+VIEW_GDS   ?= $(SI_RESULTS)/6_final.gds
+VIEW_DEPS  ?= $(SI_RESULTS)/6_final.gds
 VIEW_CORES := 2
+VIEWS_1_2  := $(ROOT)/build/views_1_2
 
 .PHONY: views
 views: $(VIEW_DEPS)
@@ -332,6 +470,14 @@ views: $(VIEW_DEPS)
 	strmcmp $(VIEW_GDS) $(VIEWS)/santolina.gds > /dev/null
 	sha256sum $(VIEW_ODB) $(VIEW_SPEF) $(VIEW_GDS) > $(VIEWS)/source.sha256
 	ls -l $(VIEWS)
+
+# Release 1.2's views, and their copies under the headers of the views that
+# release 1.2 committed (handoff/release_1_2), for its [[rebuilt]] check
+.PHONY: views-1.2
+views-1.2: $(RESULTS)/6_final.gds
+	$(MAKE) views VIEWS=$(VIEWS_1_2) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	    VIEW_GDS=$(RESULTS)/6_final.gds VIEW_DEPS=
+	$(MAKE) views-rebuilt VIEWS=$(VIEWS_1_2) HANDOFF=$(ROOT)/handoff/release_1_2
 
 .PHONY: check-views
 check-views:
@@ -391,7 +537,7 @@ handoff:
 	done
 	cd $(VIEWS) && sha256sum --quiet -c source.sha256
 	if [ "$(abspath $(HANDOFF))" = "$(ROOT)/handoff" ]; then \
-	    for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds; do \
+	    for file in $(SI_RESULTS)/6_final.odb $(SI_RESULTS)/6_final.spef $(SI_RESULTS)/6_final.gds; do \
 	        grep -q " $$file$$" $(VIEWS)/source.sha256 || { echo "handoff: $(VIEWS) was not built from $$file"; exit 1; }; \
 	    done; \
 	fi
