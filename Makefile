@@ -225,20 +225,23 @@ $(KEYS)/eco_si_route: FORCE | $(RESULTS)/6_final.gds
 	$(call write_key,$@,(end),\
 	    $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
 	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
-	    $(ROOT)/flow/spef_coupling.py $(ROOT)/flow/spef_scale.py $(ROOT)/flow/extract.tcl,\
+	    $(ROOT)/flow/eco_si_route.tcl $(ROOT)/flow/spef_coupling.py $(ROOT)/flow/spef_scale.py \
+	    $(ROOT)/flow/extract.tcl,\
 	    openroad -version; echo $(ECO_SI_ENV))
 
 $(KEYS)/eco_si_hold: FORCE | $(RESULTS)/7_1_si_route.odb
 	$(call write_key,$@,(end),\
 	    $(RESULTS)/7_1_si_route.odb $(RESULTS)/7_1_si_route.sdc $(RESULTS)/7_1_si_route.spef \
 	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
-	    $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/spef_scale.py $(ROOT)/flow/extract.tcl,\
+	    $(ROOT)/flow/eco_si_hold.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/spef_scale.py \
+	    $(ROOT)/flow/extract.tcl,\
 	    openroad -version; echo $(ECO_SI_ENV))
 
 $(KEYS)/eco_si_vt: FORCE | $(RESULTS)/7_2_si_hold.odb
 	$(call write_key,$@,(end),\
 	    $(RESULTS)/7_2_si_hold.odb $(RESULTS)/7_2_si_hold.sdc $(RESULTS)/7_2_si_hold.spef \
-	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl $(ROOT)/flow/spef_scale.py,\
+	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
+	    $(ROOT)/flow/eco_si_vt.tcl $(ROOT)/flow/spef_scale.py,\
 	    openroad -version; echo $(ECO_SI_ENV))
 
 $(KEYS)/eco_si_final: FORCE | $(RESULTS)/7_3_si_vt.odb

@@ -1,0 +1,91 @@
+# ============================================================================
+# eco_si_route.tcl : the clock rule step of the signal-integrity ECO
+# ============================================================================
+# Sourced by flow/eco_si.tcl, which holds the shared procedures.
+
+if {$step eq "route"} {
+    load_design 6_final.odb 6_final.sdc
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    read_constraints func
+
+    set clocks [clock_nets]
+    set srams  [sram_clock_nets $clocks]
+    set table  [clock_coupling $::env(RESULTS_DIR)/6_final.spef $clocks]
+    set threshold $::env(ECO_SI_COUPLING_FF)
+    lap "clock nets and their coupling"
+
+    # The rule: the LEF's width at double its spacing on every layer, as the
+    # clock tree's own rules (CTS_NDR_*) have it on the trunks
+    set rule [odb::dbTechNonDefaultRule_create $block SI_CLK]
+    foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        set layer [$tech findLayer $name]
+        set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+        $layer_rule setWidth   [$layer getWidth]
+        $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    }
+
+    # Nets that take it, with the reason and their coupling to data
+    set chosen {}
+    set kept {}
+    foreach net $clocks {
+        lassign [dict get $table $net] ground total listed aggressors
+        set to_data [expr {$total - $listed}]
+        set reasons {}
+        if {[dict exists $srams $net]} {
+            lappend reasons "SRAM clock ([dict get $srams $net])"
+        }
+        if {$to_data > $threshold} {
+            lappend reasons "coupling"
+        }
+        if {[llength $reasons] == 0} continue
+        # A net that has the tree's rule already keeps it and its wires.
+        set db_net [$block findNet $net]
+        set old [$db_net getNonDefaultRule]
+        if {$old ne "NULL"} {
+            lappend kept [list $net [$old getName] $to_data $ground [join $reasons ", "] $aggressors]
+            continue
+        }
+        lappend chosen [list $net - $to_data $ground [join $reasons ", "] $aggressors]
+        $db_net setNonDefaultRule $rule
+        open_net $db_net
+    }
+    lap "rule on [llength $chosen] nets"
+
+    set saved [lower_rules {SI_CLK}]
+    set markers [route rule]
+    restore_rules $saved
+    lap "detailed routing"
+    if {![design_is_routed]} {
+        error "eco_si: nets are left unrouted"
+    }
+
+    set written $::env(RESULTS_DIR)/7_1_si_route.tmp.odb
+    write_db $written
+    extract [file tail $written] $::env(RESULTS_DIR)/7_1_si_route.spef
+    lap "extraction"
+
+    set report [open $::env(REPORTS_DIR)/7_si_route.rpt w]
+    puts $report "Clock nets given the rule SI_CLK (double spacing, M1 to M9)"
+    puts $report "  clock nets found: [llength $clocks]; on an SRAM clock pin: [dict size $srams];\
+        coupling threshold to data nets: $threshold fF"
+    puts $report "  nets given the rule and routed again: [llength $chosen]; chosen but kept, since they have\
+        the tree's double-spacing rule already: [llength $kept]; router markers after the route: $markers"
+    puts $report ""
+    puts $report [format "  %-40s %-12s %8s %8s  %-30s %s" net "old rule" "to data" ground reason "largest aggressors (fF)"]
+    foreach item [concat [lsort -real -decreasing -index 2 $chosen] [lsort -real -decreasing -index 2 $kept]] {
+        lassign $item net old to_data ground reason aggressors
+        puts $report [format "  %-40s %-12s %8.2f %8.2f  %-30s %s" $net $old $to_data $ground $reason $aggressors]
+    }
+    puts $report ""
+    puts $report "Runtime (s from the start of the step)"
+    foreach {phase seconds} $runtimes {
+        puts $report [format "  %-40s %6d" $phase $seconds]
+    }
+    close $report
+    utl::info FLW 970 "eco_si: rule SI_CLK on [llength $chosen] clock nets, $markers router markers"
+    exec cp $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/7_1_si_route.sdc
+    file rename -force $written $::env(RESULTS_DIR)/7_1_si_route.odb
+    exit
+}
+
