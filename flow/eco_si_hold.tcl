@@ -3,6 +3,23 @@
 # ============================================================================
 # Sourced by flow/eco_si.tcl, which holds the shared procedures.
 
+# Pins that the router reported without an access point, from this step's
+# log (the Makefile names it 7_2_si_hold.log)
+proc pins_without_access {} {
+    set file [file join $::env(LOG_DIR) 7_2_si_hold.log]
+    if {![file readable $file]} {
+        error "eco_si: no log $file to read the router's pins from"
+    }
+    set log [open $file]
+    set text [read $log]
+    close $log
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
 if {$step eq "hold"} {
     load_design 7_1_si_route.odb 7_1_si_route.sdc
     set block [ord::get_db_block]
@@ -138,14 +155,50 @@ if {$step eq "hold"} {
     global_route -end_incremental
     lap "global routing"
 
+    # Should the router stop in DRT-1231 on a pin that it names (a pin whose
+    # access a new cell took), that pin's net is opened as well and the
+    # route is tried again, at most three times in all, as in release 1.2's
+    # ECO stage.
     set markers 0
+    set attempts 0
+    set no_access {}
     if {[dict size $touched] > 0} {
         dict for {name flag} $touched {
             open_net [$block findNet $name]
         }
         set saved [lower_rules {}]
-        set markers [route hold]
+        set markers ""
+        while {$attempts < 3} {
+            incr attempts
+            if {![catch {route hold$attempts} result]} {
+                set markers $result
+                break
+            }
+            utl::warn FLW 973 "eco_si: $result"
+            set opened 0
+            foreach pin [pins_without_access] {
+                if {$pin in $no_access} continue
+                lappend no_access $pin
+                set term [lindex [split $pin /] end]
+                set inst_name [string range $pin 0 end-[expr {[string length $term] + 1}]]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+                }
+                if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} continue
+                set net [[$inst findITerm $term] getNet]
+                if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+                    dict set touched [$net getName] 1
+                    open_net $net
+                    incr opened
+                }
+            }
+            if {$opened == 0} break
+        }
         restore_rules $saved
+        if {$markers eq ""} {
+            error "eco_si: the hold route stopped after $attempts attempts"
+        }
     }
     lap "detailed routing"
     if {![design_is_routed]} {
@@ -189,6 +242,8 @@ if {$step eq "hold"} {
     puts $report [format "  %-34s %8d" "fillers back in place, old name" $restored]
     puts $report [format "  %-34s %8d" "fillers not back (around new cells)" [llength $dropped]]
     puts $report [format "  %-34s %8d" "nets routed again" [dict size $touched]]
+    puts $report [format "  %-34s %8d" "route attempts" $attempts]
+    puts $report [format "  %-34s %8d" "pins without access point" [llength $no_access]]
     puts $report [format "  %-34s %8d" "router markers after the route" $markers]
     puts $report ""
     puts $report "Runtime (s from the start of the step)"
