@@ -23,15 +23,16 @@ to_ns    = "idle_start_ns"
 # What the ECO may change
 # ----------------------------------------------------------------------------
 
-# The ECO reroutes clock nets under a rule and adds hold buffers (plan,
-# section 16). Ports, pins and their order, the outline, the logic (buffers
-# aside), the clock tree and every start cell's place stay as in release
-# 1.2's final database.
+# The ECO reroutes clock nets under a rule, adds hold buffers (si_hold_*)
+# and swaps Vt variants (plan, section 16). Ports, pins and their order, the
+# outline, the logic (buffers and sizes aside), the clock tree and every
+# start cell's place stay as in release 1.2's final database. The new
+# buffers take free sites and move no start cell, so the placement check
+# needs no exception (an exception that matches no change fails it).
 [frozen]
 start  = "$flow/results/asap7/santolina/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["si_hold_*"]
-reason = "si_hold_* are the ECO's hold buffers, placed in the free sites next to the endpoints that they serve"
+reason = "release 1.3 is an ECO on release 1.2's final database: clock nets routed again under a rule, hold buffers in free sites and Vt swaps"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO, from the cause of the hold loss (plan, section 16)
