@@ -7,8 +7,7 @@
 # Counts the hold buffers (cells named hold* by the flow's repair, and
 # si_hold_* by the signal-integrity ECO) and the clock nets of each
 # non-default rule, and for every si_hold_* cell gives the distance from
-# its output pin to the farthest pin that it drives (Manhattan) and the
-# length of its output net's routed wire. Fails on a database it cannot read.
+# its output pin to the farthest pin that it drives (Manhattan). Fails on a database it cannot read.
 
 proc give_up {message} {
     puts "eco_cells: FAIL cannot run, $message"
@@ -54,10 +53,8 @@ dict for {rule count} $rules {
 
 if {[llength $eco]} {
     set distances {}
-    set lengths {}
     foreach inst $eco {
         set far 0.0
-        set length 0.0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             lassign [$iterm getAvgXY] ok cx cy
@@ -73,19 +70,11 @@ if {[llength $eco]} {
                 }
                 set far [expr {max($far, (abs($lx - $cx) + abs($ly - $cy)) / $unit)}]
             }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                set length [expr {[$wire getLength] / $unit}]
-            }
         }
         lappend distances $far
-        lappend lengths $length
     }
     set distances [lsort -real $distances]
-    set lengths [lsort -real $lengths]
     set n [llength $eco]
     puts [format "  si_hold_* to the farthest cell it drives (um, pin to pin): median %.1f, largest %.1f" \
               [lindex $distances [expr {$n / 2}]] [lindex $distances end]]
-    puts [format "  si_hold_* output wire (um): median %.1f, largest %.1f" \
-              [lindex $lengths [expr {$n / 2}]] [lindex $lengths end]]
 }
