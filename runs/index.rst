@@ -69,4 +69,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         from M3 in the               clean clone,                        FF             router   make signoff from empty,
         ECO route; closing           one go                                             markers  1 h 38 min, SIGNOFF PASS;
         run, release 1.2                                                                         --release at b38113d
+   18   Signal-integrity    ccca1fc  sign-off,     +75.2       0         +15.0 ps at    1        crosstalk bound met: hold
+        ECO on release               both                                FF; +0.3 ps    Recheck  +0.3 ps at FF (-21.3 in
+        1.2, release 1.3             configs                             in the         marker   1.2); 34 clock nets ruled,
+                                                                         window                  114 buffers, 32 Vt swaps
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================
