@@ -1033,3 +1033,111 @@ route again ends at 0 markers in one attempt, and one segment on M2 is
 left (runs, record 17). The ECO stage reports its markers on the nets
 that it routed apart from the rest, and the sign-off's routing check and
 DRC judge the result.
+
+16. Signal-Integrity ECO
+========================
+
+Release 1.2 is timed with its coupling capacitance grounded at factor 1.
+``scripts/coupling_bound.tcl`` bounds crosstalk by grounding it at 2 on
+late paths and 0 on early ones (the window), with every neighbour taken as
+switching at the worst moment. On release 1.2 the window leaves hold at FF
+at -21.3 ps, at 87 endpoints in func and the same 87 in shift (runs,
+record 17). Release 1.3 removes that miss as an ECO on release 1.2's final
+database (``make eco_si``, ``flow/eco_si.tcl``); the stages up to ``make
+final`` are not changed.
+
+16.1 Cause
+----------
+
+Each endpoint's loss in the window against factor 1 splits into the launch
+clock arriving earlier, the data path being faster, the capture clock
+arriving later and the rest (the hold time's and the common path's
+change). The table gives the split on release 1.2 (runs, record 18).
+
+.. table:: Hold loss in the window at FF, release 1.2, 87 endpoints under 0
+
+   =============  ===========  =========  =======  ==============================
+   Part           Main cause   Mean loss  Largest  Nets that couple most
+   =============  ===========  =========  =======  ==============================
+   Launch clock   0            4.0 ps     10.4 ps  clock leaves beside solver
+                                                   data (8.1 fF)
+   Data path      63           12.6 ps    28.9 ps  SRAM input wires beside their
+                                                   neighbours on the same bus,
+                                                   the scan-in and AXI write
+                                                   data port nets (up to 8.8 fF)
+   Capture clock  24           8.4 ps     15.0 ps  clk_coef_read (7.8 fF) and
+                                                   clk_coef_write (6.3 fF),
+                                                   beside clk_matrix
+   Rest           0            -1.0 ps    4.7 ps   -
+   =============  ===========  =========  =======  ==============================
+
+70 of the 87 endpoints are SRAM inputs: 54 on the coefficient register file,
+12 and 1 on the two statistics RAMs, and 2 and 1 on the two capture
+buffers. The capture clock is the main cause at 21 of the coefficient
+register file's endpoints, whose two clock nets carry no spacing rule, at
+one of the first capture buffer's and at two solver registers. The data
+path is the main cause everywhere else.
+
+16.2 Clock rule
+---------------
+
+Where the capture clock is the cause, the clock net is fixed. The clock
+nets on the SRAM clock pins, and every clock net whose coupling to data
+nets exceeds 2.4 fF, take a rule of their own, SI_CLK: the LEF's width at
+twice its spacing on every layer, as the tree's own rules have it on the
+trunks. 2.4 fF is the most that any of the 128 nets with the tree's rule
+couples to data nets (2.39 fF, clknet_0_clk_taps), so every clock net then
+couples at most as much as the trunks that the rule already serves. The
+chosen nets lose their wires and are routed again under the rule; the
+router moves the data wires beside them as it needs. A net that has the
+tree's rule already keeps it and its wires.
+
+The nets further up the SRAMs' clock paths couple under 1 fF to data each.
+A first route that gave them the rule too moved the SRAMs' clock arrival at
+factor 1 by up to 11 ps and took hold at FF at factor 1 from 15.0 to 4.4 ps,
+so only the nets on the SRAM clock pins take it for that reason (runs,
+record 18).
+
+16.3 Hold buffers and Vt
+------------------------
+
+With the rule routed, the data path is the main cause at the endpoints
+left under 0 in the window. The hold step loads FF alone with the window's
+parasitics, buffers those data paths to 3 ps above 0 (the repair estimates
+the new nets' wires, and the route and extraction that follow move an
+endpoint by a few ps), and legalizes the buffers in the free sites with
+every other cell held. The buffers stand next to the endpoints that they
+serve, so their output wires are short. Only the new cells' nets are routed
+again. A Vt step then brings every endpoint back to the 15 ps margin at
+factor 1 by slower variants of the cells on its path, as release 1.2's Vt
+stage does, and a check at SS holds setup at 0 at factor 1 and in the
+window.
+
+16.4 Goals
+----------
+
+The ECO's own sign-off configuration (signoff/santolina_si.toml) compares
+the result with release 1.2's final database under [frozen]: ports, pins,
+pin order, outline, logic and clock tree stay, and no start cell moves or
+goes, the ECO's buffers excepted by name. Its goals follow from the cause:
+at most two buffers for each of the 87 endpoints under 0 (the largest
+data-path loss, 28.9 ps, is about two hold buffers' delay at FF), and at
+most the chosen clock nets, every net that couples to one of them in
+release 1.2's extraction, and the two nets of each buffer, routed again.
+
+16.5 Result
+-----------
+
+In release 1.3 (runs, record 18) hold at FF is +0.3 ps in the window in
+func and shift and +15.0 ps at factor 1, setup at SS +24.2 ps in the window
+and +75.2 ps at factor 1, and a clock pin's arrival moves by up to 21.5 ps
+(SRAM) and 22.9 ps (register) between factors 0 and 2 at SS, against 54.4
+and 32.1 ps in release 1.2. The ECO added 114 buffers, swapped 32 cells to
+a slower Vt, and routed 366 nets again, 34 of them clock nets under
+SI_CLK.
+
+The ECO's steps repeat parts of release 1.2's ECO and Vt stages
+(snapshots of cells and nets, legalization with the other cells held, the
+route's retry on DRT-1231 and the Vt swap loop) rather than share them,
+because release 1.2's flow scripts stay unchanged so that ``make final``
+still builds its database.
