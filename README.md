@@ -16,24 +16,41 @@ the six macros stand in the north row in data-flow order, the FIR array
 with decap over it fills the south half, the engine lies to the east and
 the solver to the west.*
 
+![Signal-integrity ECO of release 1.3](runs/18_eco.png)
+
+*The ECO of release 1.3 over its layout (run 18): the 34 clock nets routed
+again under the double-spacing rule SI_CLK in red, the clock tree's own 128
+ruled nets in light blue, and the 114 hold buffers, each ringed, at the
+SRAM inputs in the north row and beside the AXI write-data and scan-in
+pins on the south edge.*
+
 ## Status
 
-**Release 1.2 is commit b38113d: on a clone of commit 527ed54 with an empty
-build folder, one `make signoff` from synthesis to sign-off ended SIGNOFF
-PASS** (run 17, 1 h 38 min, record 17), and a separate `signoff run
---release` on the same build ended SIGNOFF PASS with nothing open. Release
-1.2 keeps the clock tree's double-spacing rule from M3 up while the ECO
-stage routes its changes (commit b2f6e14). Release 1.1 lifted it on every
-layer, so 23 segments of the ECO's wires passed clock wires at the LEF's
-spacing; one is left, on M2. The cause of the router's false spacing
-markers on the clock nets, which made the lift necessary, was found
-(record 17).
+**Release 1.3 is commit ccca1fc: the signal-integrity ECO on release
+1.2's final database.** Release 1.2 signs off, but its crosstalk bound left
+hold at FF at -21.3 ps at 87 endpoints with every neighbour switching at
+the worst moment (record 17). Release 1.3 routes the clock nets on the
+SRAM clock pins and every clock net that couples over 2.4 fF to data nets
+again under a double-spacing rule (34 nets), buffers the data paths that
+the bound still leaves short (114 buffers), and swaps 32 cells to a
+slower Vt to keep the plan's 15 ps hold margin at factor 1 (plan, section
+16; record 18). Under the bound, hold at FF is now +0.3 ps and setup at SS
++24.2 ps. The stages up to `make final` are release 1.2's and build its
+database unchanged; `make eco_si` starts from it. One `make signoff`
+ended SIGNOFF PASS on release 1.3's configuration (signoff/santolina_si.toml,
+[frozen] against release 1.2 passing) and on release 1.2's, with every own
+check passing, and a separate `signoff run --release` on release 1.3's
+ended SIGNOFF PASS with nothing open (run 18, record 18). That clone built
+release 1.2's stages from an empty build folder but the ECO after them in
+separate runs, so release 1.3 has not yet been rebuilt from empty in one
+`make signoff` (see Closed and open).
 
-The figures below come from run 17. The design is that of release 1.1
-but for the wires of the ECO's 830 nets and the Vt swaps, and every
-figure that both runs give lies within 0.1 ps or 0.1% of run 16's.
+The figures below come from run 18's `make signoff` at commit 80d16d3
+(release 1.3; the crosstalk rows from its `make coupling-bound` on
+sign-off's extraction) and from run 17 at commit 527ed54 (release 1.2).
+Both configurations are judged by the same locked limits.
 
-| Target | Limit | Run 17 | Source | Run 16 |
+| Target | Limit | Release 1.3 (run 18) | Source | Release 1.2 (run 17) |
 |---|---|---|---|---|
 | Throughput | 2 samples a clock | 2.0 | signoff bench, workload | 2.0 |
 | Latency, pins to pins | 8 cycles or fewer | 6, constant on every word | signoff bench | 6 |
@@ -42,23 +59,28 @@ figure that both runs give lies within 0.1 ps or 0.1% of run 16's.
 | Netlists against the model | bit for bit | gatesim passes on both netlists; equiv passes | signoff gatesim, equiv | passes |
 | Coverage, lines and branches | 90% | 100%, 100% (3 of 684 points excluded with reasons) | signoff coverage | 100%, 100% |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 90.0%; same 4 survivors | signoff mutants | 93.3%, 90.0% |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +74.3 ps | signoff slack | +74.3 ps |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +75.2 ps | signoff slack | +74.3 ps |
 | Hold at FF | 8 ps uncertainty, plan margin 15 ps | +15.0 ps, margin met | signoff slack | +15.0 ps |
-| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner (shift setup +169.2 ps) | signoff slack | met |
-| Port budgets | 400, 450, 1,000 ps | met; port skew 13.4 ps clk_core, 4.7 ps clk_cfg | signoff sdc, clocks | met, 13.4 ps |
-| Clock insertion delay | under 300 ps (plan) | 264.4 ps clk_core, 265.5 ps clk_cfg (within 30 ps: met) | scripts/clock_tree.tcl | 264.4, 265.5 ps |
-| clk_core skew | 50 ps (plan, as scripts/clock_tree.tcl counts it) | 95.5 ps, missed | scripts/clock_tree.tcl | 95.5 ps |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift at every corner (shift setup +169.5 ps) | signoff slack | met (+169.2 ps) |
+| Port budgets | 400, 450, 1,000 ps | met; port skew 13.7 ps clk_core, 4.8 ps clk_cfg | signoff sdc, clocks | met, 13.4 and 4.7 ps |
+| Clock insertion delay | under 300 ps (plan) | 264.3 ps clk_core, 265.3 ps clk_cfg (within 30 ps: met) | scripts/clock_tree.tcl | 264.4, 265.5 ps |
+| clk_core skew | 50 ps (plan, as scripts/clock_tree.tcl counts it) | 97.0 ps, missed | scripts/clock_tree.tcl | 95.5 ps |
 | Outline | 1.5:1, 53%, die 19,800 to 20,200 um2 | 168.804 x 112.320 um core, 20,193 um2 die | signoff size, goals | same outline |
-| Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the final database | scripts/check_floorplan.py | passes |
-| Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations; the ECO route ends at 0 router markers | signoff routing, flow/eco.tcl report | 0 |
+| Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the ECO's database | scripts/check_floorplan.py | passes |
+| Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations; the clock route ends at 0 router markers, the hold route at 1 (Recheck) | signoff routing, flow/eco_si reports | 0 |
 | LVS | clean | passes, 0 opens and 0 shorts | signoff lvs | passes |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in each of 13 draws, 164 of 216 windows | signoff drc, --seed | 0, 141 windows |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes (default draw) | signoff drc | 0 in 13 draws |
 | Antennas | clean | N/A, ASAP7 has no antenna rules | signoff antenna | N/A |
-| Static IR drop | 3% per rail | 2.676% VDD, 2.553% VSS | signoff ir | 2.676%, 2.553% |
+| Static IR drop | 3% per rail | 2.679% VDD, 2.555% VSS | signoff ir | 2.676%, 2.553% |
 | Vt mix | SLVT at most 35% | 6.3% | scripts/vt_mix.py | 6.3% |
-| Idle power | 15% of full load | 9.2% (1.504 mW against 16.393 mW), TDD idle state | scripts/idle_power.sh | 9.2% |
-| Power, workload at TT | estimate | 29.19 mW, 12.79 mW of it in the SRAMs | signoff power | 29.19 mW |
-| Crosstalk, Miller bound | none set | setup +20.6 ps at SS; hold -21.3 ps at FF, 87 endpoints (70 at SRAM pins) | scripts/coupling_bound.tcl | not run |
+| Idle power | 15% of full load | 9.2% (1.501 mW against 16.388 mW), TDD idle state | scripts/idle_power.sh | 9.2% |
+| Power, workload at TT | estimate | 29.18 mW, 12.79 mW of it in the SRAMs; leakage 0.877 mW | signoff power | 29.19 mW; 0.877 mW |
+| Wire length | none set | 251,650 um, 507,884 vias | signoff routing | 251,431 um, 506,425 vias |
+| Crosstalk bound, hold at FF | 0 ps (release 1.3's own target) | +0.3 ps in func and shift, 0 endpoints under 0 | scripts/coupling_bound.tcl, make signoff | -21.3 ps, 87 endpoints (70 at SRAM pins) |
+| Crosstalk bound, setup at SS | 0 ps | +24.2 ps | scripts/coupling_bound.tcl | +20.6 ps |
+| Clock movement, factor 0 to 2 at SS | none set | 21.5 ps at an SRAM clock pin, 22.9 ps at a register | scripts/coupling_bound.tcl | 54.4 ps, 32.1 ps |
+| ECO against release 1.2 | [frozen], goals | ports, pins, outline, logic, clock tree and placement kept; 114 cells added (goal 174), 32 resized, 0 moved or removed, 366 nets rerouted (goal 2,343); 34 clock nets under SI_CLK | signoff frozen, goals | - |
+| Hold buffers | none set | 4,419 of the flow's repair and 114 of the ECO | scripts/eco_cells.tcl | 4,419 |
 
 Power and drop rest on the SRAMs' typical views and the SRAM powers that
 the specification states, so they are estimates, as are the paths through
@@ -103,31 +125,66 @@ the cause of the false markers, which is that the router writes the
 tapered clock shapes near each pin without the rule and a later session
 reads them back under it (record 17); a Miller-factor bound on crosstalk.
 
+Closed in run 18 (release 1.3): hold at FF at 0 ps or more under the
+crosstalk bound, in func and shift, as an ECO on release 1.2's final
+database: the cause of each endpoint's loss split and recorded, 34 clock
+nets routed again under a double-spacing rule, 114 hold buffers and 32 Vt
+swaps; the bound is an own check of `make signoff` that passes on release
+1.3 and fails on release 1.2; SIGNOFF PASS on both releases' configurations
+in one `make signoff`, and `--release` on release 1.3's (record 18).
+
 Open:
 
 - clk_core skew at most 50 ps as `scripts/clock_tree.tcl` counts it (late
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
-  Three structures were tried (record 10); run 17 has 95.5 ps, and
-  `signoff`'s own skew figure is 52.5 ps.
-- Crosstalk was bounded, not analysed. With every neighbour switching
-  with the victim on early paths and against it on late ones, hold at FF
-  reads -21.3 ps at 87 endpoints, 70 of them SRAM inputs, and the worst
-  register at -6.5 ps (`scripts/coupling_bound.tcl`, record 17). The
-  bound knows no switching windows, and no signal-integrity timer is on
-  this machine; the 15 ps hold margin does not cover the bound.
+  Three structures were tried (record 10); run 18 has 97.0 ps (release
+  1.2: 95.5 ps), and `signoff`'s own skew figure is 53.7 ps (52.5 ps).
+- Crosstalk is bounded, not analysed. Release 1.3 meets the bound with
+  +0.3 ps of hold at FF; the bound knows no switching windows, and no
+  signal-integrity timer is on this machine. Under the bound a clock pin's
+  arrival still moves by up to 22.9 ps at SS, at FIR registers whose leaf
+  nets couple less than the 2.4 fF threshold, since the rule halves the
+  coupling of a net rather than removing it.
+- Release 1.3 was not rebuilt from an empty build folder in one go. Its
+  clone built release 1.2's stages from an empty folder at commit 42c92c0
+  (equal to release 1.2's flow), then ran `make eco_si` and, at 80d16d3,
+  `make signoff`, which redid no stage of release 1.2 (record 18).
+- The DRC deck ran on release 1.3's GDS in its default draw only; the 13
+  draws of record 17 were on release 1.2's.
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
   measured.
 - R21: the test enable of a statistics gate stuck at 1 survives, since the
   bench may not reach into the design.
 - Power, static drop and the paths through the SRAMs rest on typical-only
-  SRAM views, so they are estimates. The DRC deck has run on 164 of the
-  die's 216 windows of run 17's GDS over 13 draws (record 17). Decap
-  capacitance is an estimate from an ngspice analysis of the cells.
+  SRAM views, so they are estimates. Decap capacitance is an estimate from
+  an ngspice analysis of the cells.
 
 Flat timing across levels does not apply, because the macro is flat.
 
 ## Releases
+
+Release 1.3 is commit ccca1fc, with the hand-off views of run 18 in
+handoff/ (committed at 80d16d3) and release 1.2's in handoff/release_1_2.
+A clone of commit 42c92c0 with an empty build folder built release 1.2's
+database with `make final` in one go (1 h 33 min). Brought to the ECO's
+commits, `make eco_si` ran the ECO (1 h 21 min: 25 min for the clock
+route, 45 for the hold step, whose route ran twice, 6 for the Vt step and
+the setup check, 6 for the final report and stream). At 80d16d3, `make
+signoff RECORD=--record` (29 min) redid no stage of release 1.2, rebuilt
+the views of both releases equal to the committed ones (6 of 6 each),
+and ended with SIGNOFF PASS on signoff/santolina_si.toml (30 passed) and on
+signoff/santolina.toml (30 passed, record 21 of 21), every own check
+passing, the crosstalk bound passing on release 1.3 and failing on
+release 1.2. At ccca1fc, which adds only the record of figures and the
+report excerpts, `signoff run signoff/santolina_si.toml --release` with an
+output folder of its own gave SIGNOFF PASS, 31 passed, record 21 of 21,
+nothing open (11 min, record 18).
+
+To rebuild release 1.2, check out its commit (b38113d) and run `make
+final views`, or at release 1.3 `make final views-1.2`, which builds the
+same database. To rebuild release 1.3, run `make eco_si views` at its
+commit; `make signoff` does both and judges both.
 
 Release 1.2 is commit b38113d, with the hand-off views of run 17 in handoff/
 (committed at 527ed54). A clone of 527ed54 with an empty build folder ran
@@ -172,26 +229,31 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit b38113d with an empty HOME it passed in 7 minutes; the
-commits after it change documents only.
+clone of commit ccca1fc with an empty HOME it passed in 9 minutes.
 
-`make signoff` rebuilds the design to GDS, through the ECO and Vt stages,
-builds the hand-off views, and runs `signoff` and the own checks side by
-side, then the idle power. From an empty build folder it took 1 h 38 min on this
-machine (run 17): 55 min to the routed database, 17.5 min in the ECO stage, 2.5 in the Vt stage, 4 in the final stage and 18.5 for the views, `signoff` and the own checks. `RECORD=--record` writes the run's
-figures to runs/signoff.csv, and `RECORD=--release` applies the release
-bars. The stages can be run one at a time: `make synth`, `floorplan`,
-`place`, `cts`, `grt`, `route`, `eco`, `eco_vt` and `final`, each redone
-only when the content of its inputs changes.
+`make signoff` rebuilds release 1.2's database to GDS, through its ECO
+and Vt stages, then release 1.3's signal-integrity ECO (`make eco_si`),
+builds the hand-off views of both releases, and runs `signoff` on both
+configurations and the own checks on release 1.3 side by side, then the
+idle power, the crosstalk bound on both databases and the report
+excerpts. Release 1.2's stages took 1 h 33 min from an empty build folder,
+the ECO 1 h 21 min and the rest 29 min on this machine (run 18).
+`RECORD=--record` writes release 1.3's figures to runs/signoff.csv, and
+`RECORD=--release` applies the release bars to release 1.3. The stages can
+be run one at a time: `make synth`, `floorplan`, `place`, `cts`, `grt`,
+`route`, `eco`, `eco_vt`, `final` and `eco_si`, each redone only when the
+content of its inputs changes; `make coupling-bound` runs the crosstalk
+bound as a check.
 
 `make views` writes the hand-off views to build/views from the final
 database (LEF, Liberty at SS and FF, SDC of func and shift, netlist,
 SPEF, GDS), `make check-views` and `make four-path-trial` check them, and
 `make handoff` copies the LEF, Liberty and SDC into handoff/ with a
 manifest that lists every view's size and SHA-256. The netlist, SPEF and
-GDS are never committed: `make final views` rebuilds them from the
+GDS are never committed: `make eco_si views` rebuilds them from the
 committed files, and the manifest gives the SHA-256 that they must have.
-handoff/ holds the views of run 17. `make check-floorplan` checks the
+handoff/ holds the views of run 18 (release 1.3), handoff/release_1_2
+those of run 17 (release 1.2). `make check-floorplan` checks the
 floorplan and scan targets.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
