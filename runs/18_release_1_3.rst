@@ -238,6 +238,31 @@ of 7, rebuilt 6 of 6, record 21 of 21), not applicable: antenna, levels,
 faults; nothing open (11 min). ``.ci/run`` passed on a clean clone of
 ccca1fc with an empty HOME in 9 min.
 
+After the release run, ``signoff run signoff/santolina_si.toml --only drc
+--seed N`` drew twelve more samples of 44 windows on the same build
+(seeds 1 to 12, three threads each, four at a time). Every draw passed with
+0 markers beyond the stock classes. ``scripts/drc_windows.py`` counted the
+windows with the release run's default draw; the seeds draw the same
+windows as on release 1.2 (record 17), one more window having shapes to
+place::
+
+   draw       windows  new  union        draw       windows  new  union
+   default         44   44     44        seed 7          44    6    148
+   seed 1          44   31     75        seed 8          44    9    157
+   seed 2          44   19     94        seed 9          44    3    160
+   seed 3          44   19    113        seed 10         44    0    160
+   seed 4          44   12    125        seed 11         44    3    163
+   seed 5          44   12    137        seed 12         44    2    165
+   seed 6          44    5    142
+
+Checks of this release seen to fail on a bad input: the crosstalk bound
+on release 1.2 (in the release run), the ECO's setup check with a margin of
+100 ps (func at +75.2 ps), ``flow/spef_scale.py`` on a cut SPEF,
+``flow/spef_coupling.py`` on a net that the SPEF lacks,
+``scripts/signoff_excerpts.py`` on a folder without report.json,
+``scripts/eco_picture.py`` on release 1.2's database (no net with SI_CLK)
+and ``scripts/eco_cells.tcl`` on a missing database.
+
 Tool lines
 ==========
 
@@ -257,8 +282,8 @@ Not checked
 - Release 1.3 was not built from an empty build folder in one go at its
   own commit; its clone's release 1.2 stages were built at 42c92c0, whose
   flow files equal the release's.
-- The DRC deck ran once, in its default draw, on release 1.3's GDS; the
-  extra ``--seed`` draws of record 17 were not repeated.
+- The DRC deck ran on 165 of the 216 windows of release 1.3's GDS; 51 were
+  not drawn.
 - The crosstalk figures are the Miller bound, not a signal-integrity
   analysis; no switching windows or slew effects of aggressors are known
   to it.
