@@ -242,9 +242,9 @@ After the release run, ``signoff run signoff/santolina_si.toml --only drc
 --seed N`` drew twelve more samples of 44 windows on the same build
 (seeds 1 to 12, three threads each, four at a time). Every draw passed with
 0 markers beyond the stock classes. ``scripts/drc_windows.py`` counted the
-windows with the release run's default draw; the seeds draw the same
-windows as on release 1.2 (record 17), one more window having shapes to
-place::
+windows with the release run's default draw (the counts follow record
+17's on release 1.2 within one window a draw; which windows the two
+releases share was not compared)::
 
    draw       windows  new  union        draw       windows  new  union
    default         44   44     44        seed 7          44    6    148
