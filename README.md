@@ -229,7 +229,8 @@ The test command, which CI runs, is
 It runs `signoff` on the bench, coverage and mutants, the flow through
 global placement with the scan chains stitched, the floorplan and scan
 check, and `signoff --early` on the globally placed database. On a clean
-clone of commit ccca1fc with an empty HOME it passed in 9 minutes.
+clone of commit ccca1fc with an empty HOME it passed in 9 minutes; the
+commits after it change documents and run records only.
 
 `make signoff` rebuilds release 1.2's database to GDS, through its ECO
 and Vt stages, then release 1.3's signal-integrity ECO (`make eco_si`),
