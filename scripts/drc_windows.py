@@ -7,7 +7,10 @@ drc/windowN.gds in its output folder; --seed draws another sample. This
 script reads those files from one or more signoff output folders, places
 each window on the die's grid of windows by the centre of its V1 shapes
 (or of its M1 and M2 shapes where it has no V1), and prints how many
-distinct windows each folder adds and the union.
+distinct windows each folder adds and the union. With --missing it then
+lists the windows that no folder holds, by column and row (from the
+lower left, counting from 0) and their box in um; with --at X Y it says
+whether the window that holds the point X, Y (um) was drawn.
 
 Run with the klayout module's Python ($PYTHON_EXE):
   $PYTHON_EXE scripts/drc_windows.py --columns 18 --rows 12 \\
@@ -57,6 +60,10 @@ def main():
     parser.add_argument("--columns", type=int, required=True)
     parser.add_argument("--rows", type=int, required=True)
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--missing", action="store_true",
+                        help="list the windows that no folder holds")
+    parser.add_argument("--at", type=float, nargs=2, action="append", default=[],
+                        metavar=("X", "Y"), help="say whether the window at this point (um) was drawn")
     parser.add_argument("folders", nargs="+", help="signoff output folders (with drc/)")
     args = parser.parse_args()
     width = args.die[0] / args.columns
@@ -74,6 +81,19 @@ def main():
         union |= windows
         print(f"{folder}: {len(windows)} windows, {added} new, union {len(union)} "
               f"of {args.columns * args.rows}")
+    if args.missing:
+        for row in range(args.rows):
+            for column in range(args.columns):
+                if (column, row) not in union:
+                    print(f"missing: column {column} row {row} box "
+                          f"{column * width:.3f} {row * height:.3f} "
+                          f"{(column + 1) * width:.3f} {(row + 1) * height:.3f}")
+    for x, y in args.at:
+        if not (0 <= x < args.die[0] and 0 <= y < args.die[1]):
+            raise SystemExit(f"drc_windows: the point {x} {y} lies outside the die")
+        column, row = int(x // width), int(y // height)
+        state = "drawn" if (column, row) in union else "not drawn"
+        print(f"at {x} {y}: column {column} row {row}, {state}")
 
 
 if __name__ == "__main__":
