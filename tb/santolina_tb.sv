@@ -162,18 +162,19 @@ module santolina_tb;
   longint unsigned traffic_state = 64'h9E37_79B9_7F4A_7C15;
   longint unsigned bench_state   = 64'hD1B5_4A32_D192_ED03;
 
+  function automatic int unsigned xorshift(ref longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[31:0] ^ state[63:32];
+  endfunction
+
   function automatic int unsigned traffic_rand();
-    traffic_state ^= traffic_state << 13;
-    traffic_state ^= traffic_state >> 7;
-    traffic_state ^= traffic_state << 17;
-    return traffic_state[31:0] ^ traffic_state[63:32];
+    return xorshift(traffic_state);
   endfunction
 
   function automatic int unsigned bench_rand();
-    bench_state ^= bench_state << 13;
-    bench_state ^= bench_state >> 7;
-    bench_state ^= bench_state << 17;
-    return bench_state[31:0] ^ bench_state[63:32];
+    return xorshift(bench_state);
   endfunction
 
   // ==========================================================================
@@ -807,6 +808,7 @@ module santolina_tb;
 
   typedef update_t update_list_t [$];
   typedef int int_list_t [$];
+  typedef string line_list_t [$];
 
   logic [31:0] matrix_image [256];
   int          loop_switch_word = -1;
@@ -923,6 +925,14 @@ module santolina_tb;
       settle_taps(t);
       if (t !== expected)
         fail($sformatf("taps after CMD.COMMIT 0x%020h, expected 0x%020h", t, expected));
+    endtask
+
+    // Random taps from -limit to limit, written to the shadow registers and
+    // committed
+    task commit_random_taps(int limit, output tapset_t t);
+      t = random_taps(limit);
+      write_shadow(t);
+      commit_taps(t);
     endtask
 
     task check_taps(tapset_t expected, string what);
@@ -1097,6 +1107,23 @@ module santolina_tb;
       core_reset_settle();
     endtask
 
+    // Cfg reset. It clears CTRL, so every word from here on may be dropped,
+    // and every word from CFG_SETTLE clk_core cycles after the pin falls must
+    // be. The pin stays low for cfg_cycles clk_cfg cycles more and rises at a
+    // drive point, where the task returns, so the next access starts in the
+    // first clk_cfg cycle after the pin rises.
+    task cfg_reset(int cfg_cycles);
+      sb_drop_ok = 1'b1;
+      cfg_align();
+      rst_cfg_n  = 1'b0;
+      rx_enabled = 1'b0;
+      core_wait(CFG_SETTLE);
+      sb_must_drop = 1'b1;
+      cfg_wait(cfg_cycles);
+      cfg_align();
+      rst_cfg_n = 1'b1;
+    endtask
+
     // ==========================================================================
     // Start of every run
     // ==========================================================================
@@ -1169,59 +1196,61 @@ module santolina_tb;
     // Case files
     // ==========================================================================
 
-    function hex_words_t read_hex(string path);
-      hex_words_t  words;
-      int          fd;
-      string       line;
-      logic [63:0] value;
+    // Every line that $fgets returns from a case file, less the comment
+    // lines, which start with #
+    function line_list_t read_lines(string path);
+      line_list_t lines;
+      int         fd;
+      string      line;
       fd = $fopen(path, "r");
       if (fd == 0) abort($sformatf("cannot open %s", path));
       while (!$feof(fd)) begin
         line = "";
         void'($fgets(line, fd));
-        if (line.len() < 1 || line.substr(0, 0) == "/" || line.substr(0, 0) == "#") continue;
-        if ($sscanf(line, "%h", value) == 1) words.push_back(value);
+        if (line.len() < 1 || line.substr(0, 0) == "#") continue;
+        lines.push_back(line);
       end
       $fclose(fd);
+      return lines;
+    endfunction
+
+    // Hex files also take comment lines that start with /
+    function hex_words_t read_hex(string path);
+      line_list_t  lines;
+      hex_words_t  words;
+      logic [63:0] value;
+      lines = read_lines(path);
+      foreach (lines[i]) begin
+        if (lines[i].substr(0, 0) == "/") continue;
+        if ($sscanf(lines[i], "%h", value) == 1) words.push_back(value);
+      end
       return words;
     endfunction
 
     function update_list_t read_updates(string path);
+      line_list_t   lines;
       update_list_t updates;
-      int           fd;
-      string        line;
       update_t      u;
-      fd = $fopen(path, "r");
-      if (fd == 0) abort($sformatf("cannot open %s", path));
-      while (!$feof(fd)) begin
-        line = "";
-        void'($fgets(line, fd));
-        if (line.len() < 1 || line.substr(0, 0) == "#") continue;
-        if ($sscanf(line, "%d %d %d %d %d %d", u.start_word, u.bands_m1, u.average_log2, u.step,
+      lines = read_lines(path);
+      foreach (lines[i])
+        if ($sscanf(lines[i], "%d %d %d %d %d %d", u.start_word, u.bands_m1, u.average_log2, u.step,
                     u.commit_en, u.matrix) == 6)
           updates.push_back(u);
-      end
-      $fclose(fd);
       return updates;
     endfunction
 
     function int_list_t read_numbers(string path, int fields);
-      int_list_t numbers;
-      int        fd, first, second;
-      string     line;
-      fd = $fopen(path, "r");
-      if (fd == 0) abort($sformatf("cannot open %s", path));
-      while (!$feof(fd)) begin
-        line = "";
-        void'($fgets(line, fd));
-        if (line.len() < 1 || line.substr(0, 0) == "#") continue;
-        if (fields == 1 && $sscanf(line, "%d", first) == 1) numbers.push_back(first);
-        if (fields == 2 && $sscanf(line, "%d %d", first, second) == 2) begin
+      line_list_t lines;
+      int_list_t  numbers;
+      int         first, second;
+      lines = read_lines(path);
+      foreach (lines[i]) begin
+        if (fields == 1 && $sscanf(lines[i], "%d", first) == 1) numbers.push_back(first);
+        if (fields == 2 && $sscanf(lines[i], "%d %d", first, second) == 2) begin
           numbers.push_back(first);
           numbers.push_back(second);
         end
       end
-      $fclose(fd);
       return numbers;
     endfunction
 
@@ -1251,6 +1280,16 @@ module santolina_tb;
       foreach (words[i]) matrix.push_back(words[i][31:0]);
       load_matrix(matrix);
     endtask
+
+    // The file stream from its first word again, with its counts cleared
+    function void restart_file_stream();
+      stimulus_next    = 0;
+      stimulus_hold    = 32'h7FFF_FFFF;
+      file_first_cycle = -1;
+      file_last_cycle  = -1;
+      file_first_out   = -1;
+      file_words_out   = 0;
+    endfunction
 
     // ==========================================================================
     // Case runs: workload, multiblock, bands1, saturation
@@ -1514,15 +1553,7 @@ module santolina_tb;
 
       if (!gap_word.exists(u) || stimulus_next != gap_word[u])
         fail($sformatf("update %0d: stream not held at its last block for the cfg reset", u));
-      sb_drop_ok = 1'b1;
-      cfg_align();
-      rst_cfg_n  = 1'b0;
-      rx_enabled = 1'b0;
-      core_wait(CFG_SETTLE);
-      sb_must_drop = 1'b1;
-      cfg_wait(8);
-      cfg_align();
-      rst_cfg_n = 1'b1;
+      cfg_reset(8);
       read_status(status);
       if ((status & STATUS_SOLVE) == '0)
         fail($sformatf("update %0d: solve over before the cfg reset ended", u));
@@ -1608,12 +1639,7 @@ module santolina_tb;
       watchdog_limit = cycle + 3 * words.size() + 40000;
       stimulus.delete();
       foreach (words[i]) stimulus.push_back(words[i][47:0]);
-      stimulus_next    = 0;
-      stimulus_hold    = 32'h7FFF_FFFF;
-      file_first_cycle = -1;
-      file_last_cycle  = -1;
-      file_first_out   = -1;
-      file_words_out   = 0;
+      restart_file_stream();
 
       words = read_hex({dir, "/taps_init.hex"});
       if (words.size() != taps) abort($sformatf("taps_init.hex holds %0d taps, ID says %0d", words.size(), taps));
@@ -2101,9 +2127,7 @@ module santolina_tb;
       load_matrix_bands(4, 1'b0);
       reg_write(CONFIG_ADDR, config_value(3, 0, 4));
       rx_set(1'b1, COMMIT_EN);
-      t = random_taps(100);
-      write_shadow(t);
-      commit_taps(t);
+      commit_random_taps(100, t);
 
       // A first update fills coefficient set 0
       sb_hold();
@@ -2114,9 +2138,7 @@ module santolina_tb;
       check_zero_bands(4, "first update");
 
       // Three tap writes and three CMD writes, then a reset in mid-update
-      t = random_taps(150);
-      write_shadow(t);
-      commit_taps(t);
+      commit_random_taps(150, t);
       commit_taps(t);
       sb_hold();
       reg_write(CMD_ADDR, START);
@@ -2304,9 +2326,7 @@ module santolina_tb;
       stream_mode    = STREAM_RANDOM;
       load_matrix_bands(8, 1'b0);
       rx_set(1'b1, COMMIT_EN);
-      t = random_taps(100);
-      write_shadow(t);
-      commit_taps(t);
+      commit_random_taps(100, t);
 
       // One update so that counts, taps and a coefficient set exist
       reg_write(CONFIG_ADDR, config_value(7, 0, 5));
@@ -2326,18 +2346,9 @@ module santolina_tb;
       t_shadow = random_taps(300);
       write_shadow(t_shadow);
       reg_write(CMD_ADDR, '0);
-
-      sb_drop_ok = 1'b1;
-      cfg_align();
-      rst_cfg_n  = 1'b0;
-      rx_enabled = 1'b0;
-      core_wait(CFG_SETTLE);
-      sb_must_drop = 1'b1;
-      cfg_wait(8);
+      cfg_reset(8);
 
       // Read in the first clk_cfg cycle after the pin rises
-      cfg_align();
-      rst_cfg_n = 1'b1;
       axi_read(CTRL_ADDR, data, resp, 0);
       if (resp != OKAY || data != '0)
         fail($sformatf("CTRL read at the end of the cfg reset: %s 0x%08h", resp_name(resp), data));
@@ -2362,15 +2373,7 @@ module santolina_tb;
       sb_hold();
       reg_write(CMD_ADDR, START);
       wait_status(STATUS_SOLVE, STATUS_SOLVE, update_cycles_max(7, 0), "solve does not start");
-      sb_drop_ok = 1'b1;
-      cfg_align();
-      rst_cfg_n  = 1'b0;
-      rx_enabled = 1'b0;
-      core_wait(CFG_SETTLE);
-      sb_must_drop = 1'b1;
-      cfg_wait(4);
-      cfg_align();
-      rst_cfg_n = 1'b1;
+      cfg_reset(4);
       wait_update_count(2, 2000);
       settle_taps(t);
       if (t == t_shadow) fail("taps unchanged by the solve that ran through a cfg reset");
@@ -2394,9 +2397,7 @@ module santolina_tb;
       stream_mode    = STREAM_RANDOM;
       load_matrix_bands(8, 1'b0);
       rx_set(1'b1, '0);
-      t = random_taps(200);
-      write_shadow(t);
-      commit_taps(t);
+      commit_random_taps(200, t);
       core_wait(200);
 
       // Continuous traffic
@@ -2485,15 +2486,7 @@ module santolina_tb;
       reg_write(CMD_ADDR, START);
       wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "update does not start");
       core_wait(400);
-      sb_drop_ok = 1'b1;
-      cfg_align();
-      rst_cfg_n  = 1'b0;
-      rx_enabled = 1'b0;
-      core_wait(CFG_SETTLE);
-      sb_must_drop = 1'b1;
-      cfg_wait(4);
-      cfg_align();
-      rst_cfg_n = 1'b1;
+      cfg_reset(4);
       reg_check(CTRL_ADDR, '0, "CTRL after a cfg reset in the capture");
       expect_parked(1000, 2, "cfg reset in the capture");
       rx_set(1'b1, COMMIT_EN);
@@ -2519,6 +2512,18 @@ module santolina_tb;
     // ==========================================================================
     // memories
     // ==========================================================================
+
+    // Reads SET_COUNT back to back until it differs from set_before, and
+    // aborts with the message after max_reads reads that show no change
+    task wait_set_change(int set_before, int max_reads, string message, output int set_after);
+      int reads;
+      reads = 0;
+      do begin
+        read_count(SET_COUNT_ADDR, set_after);
+        reads++;
+        if (reads > max_reads) abort(message);
+      end while (set_after == set_before);
+    endtask
 
     task test_memories();
       logic [31:0] data, status;
@@ -2555,9 +2560,7 @@ module santolina_tb;
       // One update, then the coefficients read with receive on and off
       stream_density = 90;
       stream_mode    = STREAM_RANDOM;
-      t = random_taps(100);
-      write_shadow(t);
-      commit_taps(t);
+      commit_random_taps(100, t);
       reg_write(CONFIG_ADDR, config_value(3, 0, 0));
       rx_set(1'b1, COMMIT_EN);
       sb_hold();
@@ -2590,14 +2593,7 @@ module santolina_tb;
         entry[31:0] = data;
 
         // Every other pass waits for a set change between the two halves
-        if (pass % 2 == 1) begin
-          count = 0;
-          do begin
-            read_count(SET_COUNT_ADDR, set_after);
-            count++;
-            if (count > 400) abort("SET_COUNT does not move in loop mode");
-          end while (set_after == set_before);
-        end
+        if (pass % 2 == 1) wait_set_change(set_before, 400, "SET_COUNT does not move in loop mode", set_after);
 
         reg_read(COEF_ADDR + 12'h4, data);
         entry[63:32] = data;
@@ -2657,12 +2653,7 @@ module santolina_tb;
       wait_status(STATUS_UPDATE, STATUS_UPDATE, 400, "loop update does not start");
       read_count(SET_COUNT_ADDR, set_before);
       reg_write(CONFIG_ADDR, config_value(0, 0, 0));
-      count = 0;
-      do begin
-        read_count(SET_COUNT_ADDR, set_after);
-        count++;
-        if (count > 1000) abort("8-band loop update does not end");
-      end while (set_after == set_before);
+      wait_set_change(set_before, 1000, "8-band loop update does not end", set_after);
       for (int j = 0; j < 9; j++) read_coefficient(j, snapshot[j]);
       read_count(SET_COUNT_ADDR, count);
       if (count != set_after) fail("bench too slow: set changed during the 8-band readback");
@@ -2782,9 +2773,7 @@ module santolina_tb;
       end
       reg_write(CONFIG_ADDR, config_value(31, 0, STEP));
       rx_set(1'b1, COMMIT_EN);
-      t = random_taps(100);
-      write_shadow(t);
-      commit_taps(t);
+      commit_random_taps(100, t);
 
       // Matrix access time with the solver idle
       idle_read  = 0;
@@ -3120,13 +3109,8 @@ module santolina_tb;
     task random_stream(int count);
       stimulus.delete();
       repeat (count) stimulus.push_back(random_word());
-      stimulus_next    = 0;
-      stimulus_hold    = 32'h7FFF_FFFF;
-      file_first_cycle = -1;
-      file_last_cycle  = -1;
-      file_first_out   = -1;
-      file_words_out   = 0;
-      stream_mode      = STREAM_FILE;
+      restart_file_stream();
+      stream_mode = STREAM_FILE;
     endtask
 
     // START with its W handshake 48 to 24 words ahead of a 64-word boundary,
