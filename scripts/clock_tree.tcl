@@ -5,6 +5,8 @@
 #   openroad -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
 # CLOCK_TREE_ODB names the database (default 4_cts.odb), and CLOCK_TREE_SPEF
 # a SPEF to use instead of placement estimates.
+# The procedures shared with the other timing scripts are in
+# scripts/sta_common.tcl.
 
 set insertion_limit_ps 300.0
 
@@ -16,31 +18,11 @@ set clocks {clk_core clk_cfg}
 set results build/flow/results/asap7/santolina/base
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc give_up {message} {
-    puts "clock_tree: FAIL cannot run, $message"
-    exit 1
-}
+set script_name clock_tree
+source [file join [file dirname [info script]] sta_common.tcl]
 
 proc ps {value} {
     return [format %.1f $value]
-}
-
-# Arrival of the rising clock edge at a pin, early and late, in ps
-proc arrivals {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]
-        || abs($early) > 1e6 || abs($late) > 1e6} {
-        give_up "no clock arrival at [get_full_name $pin]"
-    }
-    return [list $early $late]
 }
 
 # An error anywhere below ends the run with a FAIL line.
@@ -72,33 +54,10 @@ foreach flavour {L R SL} {
 read_db $odb_file
 set block [ord::get_db_block]
 
-# SRAM views, by the masters that the database holds
-set srams {}
-set sram_masters {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams [$inst getName]
-        dict set sram_masters [[$inst getMaster] getName] 1
-    }
-}
-foreach master [dict keys $sram_masters] {
-    if {![file exists $lib_dir/$master.lib]} {
-        give_up "no Liberty view $lib_dir/$master.lib"
-    }
-    read_liberty $lib_dir/$master.lib
-}
-
-# Every cell with a function needs a timing view.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [[$inst getMaster] getType]
-}
-dict for {master type} $masters {
-    if {$type in {CORE_SPACER CORE_WELLTAP}} continue
-    if {[llength [get_lib_cells -quiet */$master]] == 0} {
-        give_up "no Liberty view of $master"
-    }
-}
+# SRAM views, by the masters that the database holds, and a timing view
+# for every cell with a function
+set srams [read_sram_views $block $lib_dir]
+check_timing_views $block
 
 set ::clock_tree_built 1
 read_sdc flow/santolina.sdc

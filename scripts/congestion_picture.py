@@ -19,13 +19,18 @@
 # left out of the counts.
 #
 # KLayout draws the picture, and openroad -python reads the database when
-# it runs this same file with --dump.
+# it runs this same file with --dump. The drawing code shared with the
+# other pictures is in scripts/picture_common.py, which only the KLayout
+# side imports.
 
 import json
 import os
 import subprocess
 import sys
 import tempfile
+
+# picture_common.py lies beside this file.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 # Colour bins: lower bound of usage over capacity, colour
 BINS = [
@@ -127,6 +132,7 @@ def colour_bin(ratio):
 
 def picture(data, png_path, direction, width):
     import pya
+    from picture_common import add_style, add_text, macro_label, save_picture, text_view
 
     die = data["die"]
     columns = data["columns"] + [die[2]]
@@ -175,31 +181,12 @@ def picture(data, png_path, direction, width):
                 top.shapes(bin_layers[kind]).insert(box)
             column = end
 
-    def add_text(text, x, y, size, rotate=False, centre=False):
-        label = pya.DText(text, pya.DTrans(pya.DTrans.R90 if rotate else pya.DTrans.R0, pya.DVector(x, y)))
-        label.size = size
-        if centre:
-            label.halign = pya.Text.HAlignCenter
-            label.valign = pya.Text.VAlignCenter
-        top.shapes(labels).insert(label)
-
-    # Macros, named in one line along the longer side, or one line a level.
-    # KLayout draws text of several lines unrotated only.
+    # Macros, named in one line along the longer side, or one line a level
     for name, box in data["macros"]:
         macro = pya.DBox(*box)
         top.shapes(outline).insert(macro)
         top.shapes(blocked).insert(macro)
-        text = name.replace("\\", "")
-        levels = text.replace(".", ".\n")
-        rotate = macro.height() > macro.width()
-        along = (macro.height() if rotate else macro.width()) - 1.0
-        single = along / (0.85 * len(text))
-        stacked = min((macro.width() - 1.0) / (0.85 * max(len(part) for part in levels.split("\n"))),
-                      (macro.height() - 1.0) / (1.3 * (levels.count("\n") + 1)))
-        if single >= stacked:
-            add_text(text, macro.center().x, macro.center().y, min(2.2, single), rotate, centre=True)
-        else:
-            add_text(levels, macro.center().x, macro.center().y, min(2.2, stacked), centre=True)
+        macro_label(top.shapes(labels), name, macro, 2.2)
     top.shapes(outline).insert(pya.DBox(*die))
 
     # Legend below the die
@@ -222,47 +209,25 @@ def picture(data, png_path, direction, width):
             top.shapes(blocked).insert(swatch)
         else:
             top.shapes(bin_layers[index]).insert(swatch)
-        add_text(title, x + 5.2, y + 1.3, size)
+        add_text(top.shapes(labels), title, x + 5.2, y + 1.3, size)
     rows_used = (len(entries) + 3) // 4
     side = {"worse": "worse of horizontal and vertical", "horizontal": "horizontal layers",
             "vertical": "vertical layers"}[direction]
     note = f"GCell usage over capacity, {side}, blocked tracks counted as used"
-    add_text(note, die[0], legend_top - (rows_used + 1) * 4.4 + 1.3, size)
+    add_text(top.shapes(labels), note, die[0], legend_top - (rows_used + 1) * 4.4 + 1.3, size)
     bottom = legend_top - (rows_used + 1) * 4.4 - 1.5
 
-    view = pya.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-font", "2")
-    view.set_config("text-color", "#000000")
-    view.show_layout(layout, False)
-    view.clear_layers()
-
-    def style(layer, fill, frame, dither, line_width):
-        info = layout.get_info(layer)
-        props = pya.LayerPropertiesNode()
-        props.source = f"{info.layer}/{info.datatype}@1"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = dither
-        props.width = line_width
-        view.insert_layer(view.end_layers(), props)
+    view = text_view(layout)
 
     # Later layers are drawn on top. A text layer with a frame marks each
     # text origin with a dot.
     for number, (_, colour) in enumerate(BINS):
         value = int(colour[1:], 16)
-        style(bin_layers[number], value, value, 0, 0)
-    style(blocked, 0xdddddd, 0xdddddd, 0, 0)
-    style(outline, 0x000000, 0x000000, 1, 1)
-    style(labels, 0x000000, 0x000000, 1, 0)
-    view.max_hier()
-
-    box = pya.DBox(die[0] - 1.0, bottom, die[2] + 1.0, die[3] + 1.0)
-    height = max(1, int(width * box.height() / box.width()))
-    view.save_image_with_options(png_path, width, height, 0, 0, 0, box, False)
+        add_style(view, layout, bin_layers[number], value, value, 0, 0)
+    add_style(view, layout, blocked, 0xdddddd, 0xdddddd, 0, 0)
+    add_style(view, layout, outline, 0x000000, 0x000000, 1, 1)
+    add_style(view, layout, labels, 0x000000, 0x000000, 1, 0)
+    height = save_picture(view, die, bottom, png_path, width)
     return ratios, height
 
 

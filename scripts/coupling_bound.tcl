@@ -23,21 +23,15 @@
 # (any factor but 0 acts as 1). Each factor is therefore a copy of the SPEF
 # with the coupling values scaled, and every session checks on the most
 # coupled net that the timer sees ground plus factor times coupling.
+#
+# The procedures shared with the other timing scripts are in
+# scripts/sta_common.tcl.
 
 set results build/flow/results/asap7/santolina/base
 set factors {0 2}
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc give_up {message} {
-    puts "coupling_bound: FAIL cannot run, $message"
-    exit 1
-}
+set script_name coupling_bound
+source [file join [file dirname [info script]] sta_common.tcl]
 
 proc ps {value} {
     return [format %+.1f $value]
@@ -55,17 +49,6 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # ============================================================================
 # Worker: one corner and one mode in a session of its own
 # ============================================================================
-
-# Rising arrival of the clock at a pin, early and late, in ps
-proc arrivals {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]
-        || abs($early) > 1e6 || abs($late) > 1e6} {
-        give_up "no clock arrival at [get_full_name $pin] ($::session)"
-    }
-    return [list $early $late]
-}
 
 # The timer's wire capacitance of the probe net against the SPEF's
 proc check_probe {label factor_late factor_early} {
@@ -147,7 +130,7 @@ proc measure {label factor_late factor_early} {
         set earliest 1e9
         set latest  -1e9
         foreach pin [dict get $sinks $clock] {
-            lassign [arrivals $pin] early late
+            lassign [arrivals $pin $::session] early late
             dict set arrivals_of $label $clock [get_full_name $pin] [list $early $late]
             if {$early < $earliest} {
                 set earliest $early
@@ -517,31 +500,10 @@ proc worker {} {
     read_db [setting COUPLING_ODB $::results/6_final.odb]
     set block [ord::get_db_block]
 
-    # SRAM views, by the masters that the database holds
-    set srams {}
-    set sram_masters {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend srams [$inst getName]
-            dict set sram_masters [[$inst getMaster] getName] 1
-        }
-    }
-    foreach master [dict keys $sram_masters] {
-        if {![file exists $::lib_dir/$master.lib]} {
-            give_up "no Liberty view $::lib_dir/$master.lib"
-        }
-        read_liberty $::lib_dir/$master.lib
-    }
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [[$inst getMaster] getName] [[$inst getMaster] getType]
-    }
-    dict for {master type} $masters {
-        if {$type in {CORE_SPACER CORE_WELLTAP}} continue
-        if {[llength [get_lib_cells -quiet */$master]] == 0} {
-            give_up "no Liberty view of $master"
-        }
-    }
+    # SRAM views, by the masters that the database holds, and a timing view
+    # for every cell with a function
+    set srams [read_sram_views $block $::lib_dir]
+    check_timing_views $block
 
     # Parasitics, constraints and the parasitics again, as sign-off reads them
     read_parasitics $spef
@@ -829,26 +791,21 @@ proc driver {} {
     # default arc, as sign-off mends it.
     set libs {}
     foreach corner [dict keys $corners] {
-        foreach flavour {LVT RVT SLVT} {
-            foreach name [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-                              OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-                              SEQ_${flavour}_${corner}_nldm_220123.lib] {
-                set file $::lib_dir/asap7sc7p5t_$name
-                if {![file readable $file]} {
-                    give_up "no Liberty file $file"
-                }
-                if {[string match SEQ_* $name]} {
-                    set stream [open $file]
-                    set text [read $stream]
-                    close $stream
-                    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-                    set file $out/liberty/asap7sc7p5t_$name
-                    set stream [open $file w]
-                    puts -nonewline $stream $text
-                    close $stream
-                }
-                dict lappend libs $corner $file
+        foreach file [liberty_files $::lib_dir $corner] {
+            if {![file readable $file]} {
+                give_up "no Liberty file $file"
             }
+            if {[string match asap7sc7p5t_SEQ_* [file tail $file]]} {
+                set stream [open $file]
+                set text [read $stream]
+                close $stream
+                regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+                set file $out/liberty/[file tail $file]
+                set stream [open $file w]
+                puts -nonewline $stream $text
+                close $stream
+            }
+            dict lappend libs $corner $file
         }
     }
 

@@ -12,15 +12,21 @@
 # that a single buffer shows), with a legend, and prints what it drew. The
 # database goes through a DEF written by openroad in a scratch folder.
 # Fails when the DEF has no net with the rule.
+#
+# The reading and drawing code shared with the other pictures is in
+# scripts/picture_common.py.
 
 import os
 import re
 import shutil
-import subprocess
 import sys
 import tempfile
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_common import (add_style, lef_files, placed_component, read_def_sections, read_masters, save_picture,
+                            text_view, write_def)
 
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
@@ -44,90 +50,45 @@ if not os.path.isfile(odb_path):
 scratch = tempfile.mkdtemp(prefix="eco_picture_")
 try:
     def_path = os.path.join(scratch, "eco.def")
-    script = os.path.join(scratch, "write_def.tcl")
-    with open(script, "w") as handle:
-        handle.write(f"read_db {{{os.path.abspath(odb_path)}}}\nwrite_def {{{def_path}}}\n")
-    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                            capture_output=True, text=True)
+    result = write_def(odb_path, def_path)
     if result.returncode != 0 or not os.path.isfile(def_path):
         fail(f"cannot run, openroad wrote no DEF: {result.stderr.strip()[-300:]}")
 
     # Cell sizes from the LEFs
-    masters = {}
-    for name in sorted(os.listdir(lef_dir)):
-        if not name.endswith(".lef"):
-            continue
-        current = None
-        with open(os.path.join(lef_dir, name)) as source:
-            for line in source:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    current = words[1]
-                    masters[current] = [0.0, 0.0, "CORE"]
-                elif current and words[0] == "SIZE":
-                    masters[current][0:2] = [float(words[1]), float(words[3])]
-                elif current and words[0] == "CLASS":
-                    masters[current][2] = words[1].rstrip(";")
+    masters = read_masters(lef_files(lef_dir))
 
     # DEF: die, components, and the wire segments of the ruled nets
-    die = None
-    units = 1000
     components = []
     wires = {"eco": [], "tree": []}
     nets = {"eco": 0, "tree": 0}
-    section = None
-    statement = ""
     segment = re.compile(r"(?:NEW\s+|ROUTED\s+)(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
     point = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
-    with open(def_path) as source:
-        for line in source:
-            if section is None:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "UNITS":
-                    units = int(words[3])
-                elif words[0] == "DIEAREA":
-                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                    die = [value / units for value in numbers[:4]]
-                elif words[0] in ("COMPONENTS", "NETS"):
-                    section = words[0]
-                    statement = ""
-                continue
-            if line.startswith("END "):
-                section = None
-                continue
-            statement += line
-            if not line.rstrip().endswith(";"):
-                continue
-            text, statement = statement.strip(), ""
-            if not text.startswith("-"):
-                continue
-            if section == "COMPONENTS":
-                match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
-                                 text, re.S)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
-                continue
-            rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", text)
-            if not rule:
-                continue
-            kind = "eco" if rule.group(1) == rule_name else ("tree" if rule.group(1).startswith("CTS_NDR") else None)
-            if kind is None:
-                continue
-            nets[kind] += 1
-            for layer, points in segment.findall(text):
-                coords = point.findall(points)
-                last = None
-                for x, y in coords:
-                    x = last[0] if x == "*" else int(x)
-                    y = last[1] if y == "*" else int(y)
-                    if last is not None:
-                        wires[kind].append((layer, last[0] / units, last[1] / units, x / units, y / units))
-                    last = (x, y)
+
+    def statement(section, text, units):
+        if section == "COMPONENTS":
+            component = placed_component(text, units)
+            if component:
+                name, master, x, y, orient = component
+                components.append((name.replace("\\", ""), master, x, y, orient))
+            return
+        rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", text)
+        if not rule:
+            return
+        kind = "eco" if rule.group(1) == rule_name else ("tree" if rule.group(1).startswith("CTS_NDR") else None)
+        if kind is None:
+            return
+        nets[kind] += 1
+        for layer, points in segment.findall(text):
+            coords = point.findall(points)
+            last = None
+            for x, y in coords:
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None:
+                    wires[kind].append((layer, last[0] / units, last[1] / units, x / units, y / units))
+                last = (x, y)
+
+    die = read_def_sections(def_path, statement)
     if die is None or not components:
         fail("cannot run, the DEF has no die or no placed component")
     if nets["eco"] == 0:
@@ -177,32 +138,15 @@ try:
         top.shapes(layers["labels"]).insert(text)
     bottom = die[1] - 4.0 - 4 * 4.4
 
-    view = pya.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-font", "2")
-    view.set_config("text-color", "#000000")
-    view.show_layout(layout, False)
-    view.clear_layers()
+    view = text_view(layout)
     styles = [("cells", 0xdddddd, 0xdddddd, 0), ("macros", 0xf4f4f4, 0x000000, 0),
               ("tree", 0x7fb3e6, 0x7fb3e6, 0), ("eco", 0xd62728, 0xd62728, 0),
               ("ring", 0x1f3f9f, 0x1f3f9f, 1), ("added", 0x1f3f9f, 0x1f3f9f, 0),
               ("outline", 0x000000, 0x000000, 1), ("labels", 0x000000, 0x000000, 1)]
     for kind, fill, frame, dither in styles:
-        props = pya.LayerPropertiesNode()
-        info = layout.get_info(layers[kind])
-        props.source = f"{info.layer}/{info.datatype}@1"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = dither
-        props.width = 2 if kind == "ring" else (0 if kind == "labels" else 1)
-        view.insert_layer(view.end_layers(), props)
-    view.max_hier()
-    box = pya.DBox(die[0] - 1.0, bottom, die[2] + 1.0, die[3] + 1.0)
-    height = max(1, int(width * box.height() / box.width()))
-    view.save_image_with_options(png_path, width, height, 0, 0, 0, box, False)
+        add_style(view, layout, layers[kind], fill, frame, dither,
+                  2 if kind == "ring" else (0 if kind == "labels" else 1))
+    height = save_picture(view, die, bottom, png_path, width)
 finally:
     shutil.rmtree(scratch, ignore_errors=True)
 

@@ -16,16 +16,22 @@
 # combinational cells that synthesis named _NNNNN_ and the repair buffers
 # take the unit of the named cells they connect to, drawn in a light tint
 # of its colour. connect=0 turns this off and leaves them grey.
+#
+# The reading and drawing code shared with the other pictures is in
+# scripts/picture_common.py.
 
 import collections
 import os
 import re
 import shutil
-import subprocess
 import sys
 import tempfile
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_common import (add_style, add_text, lef_files, macro_label, placed_component, read_def_sections,
+                            read_masters, save_picture, text_view, write_def)
 
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 platform = os.path.join(flow_home, "platforms", "asap7")
@@ -127,19 +133,13 @@ scratch = None
 if odb_path and not def_path:
     scratch = tempfile.mkdtemp(prefix="layout_picture_")
     def_path = os.path.join(scratch, "picture.def")
-    script = os.path.join(scratch, "write_def.tcl")
-    with open(script, "w") as handle:
-        handle.write(f"read_db {{{os.path.abspath(odb_path)}}}\nwrite_def {{{def_path}}}\n")
-    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                            capture_output=True, text=True)
+    result = write_def(odb_path, def_path)
     if result.returncode != 0 or not os.path.isfile(def_path):
         shutil.rmtree(scratch, ignore_errors=True)
         fail(f"cannot run, openroad wrote no DEF from {odb_path}: {result.stderr.strip()[-300:]}")
 
 # LEF views: technology first, then cells and macros
-lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-lefs += sorted(os.path.join(lef_dir, name) for name in os.listdir(lef_dir)
-               if name.endswith(".lef") and not name.startswith("asap7_tech"))
+lefs = lef_files(lef_dir)
 
 
 # ============================================================================
@@ -184,75 +184,26 @@ def layer_picture():
 # Unit view: readers
 # ============================================================================
 
-def read_masters():
-    """Size in um and class of every LEF macro."""
-    masters = {}
-    for path in lefs:
-        name = None
-        with open(path) as source:
-            for line in source:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = [0.0, 0.0, "CORE"]
-                elif name and words[0] == "SIZE":
-                    masters[name][0] = float(words[1])
-                    masters[name][1] = float(words[3])
-                elif name and words[0] == "CLASS":
-                    masters[name][2] = words[1].rstrip(";")
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    return masters
-
-
 def read_def(path):
     """Die, placed components, the pins of each net and the net of each port."""
-    die = None
-    units = 1000
     components = []
     nets = []
     port_nets = {}
-    section = None
-    statement = ""
-    with open(path) as source:
-        for line in source:
-            if section is None:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "UNITS":
-                    units = int(words[3])
-                elif words[0] == "DIEAREA":
-                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                    die = [value / units for value in numbers[:4]]
-                elif words[0] in ("COMPONENTS", "NETS"):
-                    section = words[0]
-                    statement = ""
-                continue
-            if line.startswith("END "):
-                section = None
-                continue
-            statement += line
-            if not line.rstrip().endswith(";"):
-                continue
-            text, statement = statement.strip(), ""
-            if not text.startswith("-"):
-                continue
-            if section == "COMPONENTS":
-                match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
-                                 text, re.S)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    components.append((name, master, int(x) / units, int(y) / units, orient))
-            else:
-                head = text.split(" + ", 1)[0].split("\n+", 1)[0]
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-                for inst, pin in pins:
-                    if inst == "PIN":
-                        port_nets[pin] = len(nets)
-                nets.append([(inst, pin) for inst, pin in pins if inst != "PIN"])
+
+    def statement(section, text, units):
+        if section == "COMPONENTS":
+            component = placed_component(text, units, "PLACED|FIXED|COVER")
+            if component:
+                components.append(component)
+        else:
+            head = text.split(" + ", 1)[0].split("\n+", 1)[0]
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            for inst, pin in pins:
+                if inst == "PIN":
+                    port_nets[pin] = len(nets)
+            nets.append([(inst, pin) for inst, pin in pins if inst != "PIN"])
+
+    die = read_def_sections(path, statement)
     if die is None:
         fail(f"cannot run, {path} has no DIEAREA")
     if not components:
@@ -323,40 +274,13 @@ def blend(colour, share):
     return (parts[0] << 16) | (parts[1] << 8) | parts[2]
 
 
-def add_text(shapes, text, x, y, size, rotate=False, centre=False):
-    transform = pya.DTrans(pya.DTrans.R90 if rotate else pya.DTrans.R0, pya.DVector(x, y))
-    label = pya.DText(text, transform)
-    label.size = size
-    if centre:
-        label.halign = pya.Text.HAlignCenter
-        label.valign = pya.Text.VAlignCenter
-    shapes.insert(label)
-
-
-def macro_label(shapes, name, box, size):
-    """Instance name in one line along the longer side, or one line a level."""
-    text = name.replace("\\", "")
-    levels = text.replace(".", ".\n")
-    advance = 0.85
-    rotate = box.height() > box.width()
-    along = (box.height() if rotate else box.width()) - 1.0
-    single = along / (advance * len(text))
-    # KLayout draws text of several lines unrotated only.
-    stacked = min((box.width() - 1.0) / (advance * max(len(part) for part in levels.split("\n"))),
-                  (box.height() - 1.0) / (1.3 * (levels.count("\n") + 1)))
-    if single >= stacked:
-        add_text(shapes, text, box.center().x, box.center().y, min(size, single), rotate, centre=True)
-    else:
-        add_text(shapes, levels, box.center().x, box.center().y, min(size, stacked), centre=True)
-
-
 def unit_picture():
     connect = globals().get("connect", "1") != "0"
     fillers = globals().get("fill", "faint")
     if fillers not in ("faint", "hide"):
         fail(f"cannot run, unknown fill '{fillers}' (faint or hide)")
 
-    masters = read_masters()
+    masters = read_masters(lefs)
     die, components, nets, port_nets = read_def(def_path)
     missing = sorted({master for _, master, *_ in components if master not in masters})
     if missing:
@@ -435,25 +359,10 @@ def unit_picture():
     bottom = legend_top - (rows + 1) * row_pitch - 1.5
 
     # Drawing style
-    view = pya.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-font", "2")
-    view.set_config("text-color", "#000000")
-    view.show_layout(layout, False)
-    view.clear_layers()
+    view = text_view(layout)
 
     def style(layer, fill, frame, dither):
-        info = layout.get_info(layer)
-        props = pya.LayerPropertiesNode()
-        props.source = f"{info.layer}/{info.datatype}@1"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = dither
-        props.width = 0 if layer == labels else 1
-        view.insert_layer(view.end_layers(), props)
+        add_style(view, layout, layer, fill, frame, dither, 0 if layer == labels else 1)
 
     # Later layers are drawn on top: light logic first, then the named
     # cells, then outlines. A text layer with a frame marks each text
@@ -466,11 +375,7 @@ def unit_picture():
         style(solid[kind], colour, colour, 0)
     style(outline, 0x000000, 0x000000, 1)
     style(labels, 0x000000, 0x000000, 1)
-    view.max_hier()
-
-    box = pya.DBox(die[0] - 1.0, bottom, die[2] + 1.0, die[3] + 1.0)
-    height = max(1, int(width * box.height() / box.width()))
-    view.save_image_with_options(png_path, width, height, 0, 0, 0, box, False)
+    height = save_picture(view, die, bottom, png_path, width)
 
     # Counts
     print(f"layout_picture: {len(components)} components in {os.path.basename(odb_path or def_path)}")

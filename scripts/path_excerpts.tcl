@@ -12,22 +12,16 @@
 # an openroad run of its own, which the script starts by running itself
 # again with PATH_EXCERPTS_CORNER and PATH_EXCERPTS_MODE set. Every group
 # but scan shift is timed in func mode. Times are in ps.
+#
+# The procedures shared with the other timing scripts are in
+# scripts/sta_common.tcl.
 
 set results  build/flow/results/asap7/santolina/base
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set sdc_file flow/santolina.sdc
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc give_up {message} {
-    puts "path_excerpts: FAIL cannot run, $message"
-    exit 1
-}
+set script_name path_excerpts
+source [file join [file dirname [info script]] sta_common.tcl]
 
 # ============================================================================
 # Path groups
@@ -256,48 +250,22 @@ set_thread_count [thread_count]
 # Libraries, database and constraints
 # ----------------------------------------------------------------------------
 
-# The platform's own files for each threshold voltage. A pattern would
-# also take the second SIMPLE RVT file at FF, of a later date.
-foreach flavour {LVT RVT SLVT} {
-    foreach name [list AO_${flavour}_${code}_nldm_211120.lib.gz INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
-                      OA_${flavour}_${code}_nldm_211120.lib.gz SIMPLE_${flavour}_${code}_nldm_211120.lib.gz \
-                      SEQ_${flavour}_${code}_nldm_220123.lib] {
-        if {![file exists $lib_dir/asap7sc7p5t_$name]} {
-            give_up "no Liberty view $lib_dir/asap7sc7p5t_$name"
-        }
-        read_liberty $lib_dir/asap7sc7p5t_$name
+# The platform's own files for each threshold voltage
+foreach file [liberty_files $lib_dir $code] {
+    if {![file exists $file]} {
+        give_up "no Liberty view $file"
     }
+    read_liberty $file
 }
 
 read_db $odb_file
 set block [ord::get_db_block]
 
-# SRAM views, by the masters that the database holds. They are typical
-# only, and the SDC doubles their derate.
-set sram_masters {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        dict set sram_masters [[$inst getMaster] getName] 1
-    }
-}
-foreach master [dict keys $sram_masters] {
-    if {![file exists $lib_dir/$master.lib]} {
-        give_up "no Liberty view $lib_dir/$master.lib"
-    }
-    read_liberty $lib_dir/$master.lib
-}
-
-# Every cell with a function needs a timing view.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [[$inst getMaster] getType]
-}
-dict for {master type} $masters {
-    if {$type in {CORE_SPACER CORE_WELLTAP}} continue
-    if {[llength [get_lib_cells -quiet */$master]] == 0} {
-        give_up "no Liberty view of $master"
-    }
-}
+# SRAM views, by the masters that the database holds, and a timing view
+# for every cell with a function. The SRAM views are typical only, and the
+# SDC doubles their derate.
+read_sram_views $block $lib_dir
+check_timing_views $block
 
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
