@@ -73,4 +73,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         ECO on release               both                                FF; +0.3 ps    Recheck  +0.3 ps at FF (-21.3 in
         1.2, release 1.3             configs                             in the         marker   1.2); 34 clock nets ruled,
                                                                          window                  114 buffers, 32 Vt swaps
+   19   Release 1.3 from    ccca1fc  views, one    -           -         -              1        ECO lines equal run 18's;
+        empty in one make            go, stopped                                        Recheck  views rebuilt equal; sign-
+        signoff, stopped             before                                             marker   off stage not reached
+                                     sign-off
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================
