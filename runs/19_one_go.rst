@@ -26,7 +26,7 @@ sign-off stage, so release 1.3 still has no SIGNOFF PASS from a single
    ECO hold step                       13:51   5:25
    ECO Vt step and check               13:58   5:32
    ECO final report and GDS            14:05   5:39
-   views of release 1.3                14:1x   -
+   views of release 1.3 (pass)         14:12   -
    ==================================  ======  =======
 
 The flow took about 1.7 times run 18's time on this machine (release 1.2's
