@@ -6,7 +6,7 @@ Run 19 is the one-go rebuild of release 1.3 that record 18 left open: a
 clean clone of commit ccca1fc with an empty build folder, one ``make
 signoff`` (no RECORD), started at 08:26 UTC. It was stopped before the
 sign-off stage, so release 1.3 still has no SIGNOFF PASS from a single
-``make signoff``. Times are the modification times of the flow's results.
+``make signoff``. Run 20 repeated the rebuild to the end (record 20). Times are the modification times of the flow's results.
 
 .. table:: Stages of run 19 (end times, UTC; elapsed from 08:26)
 

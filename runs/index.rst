@@ -77,4 +77,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         empty in one make            go, stopped                                        Recheck  views rebuilt equal; sign-
         signoff, stopped             before                                             marker   off stage not reached
                                      sign-off
+   20   Release 1.3 from    ccca1fc  sign-off,     +75.2       0         +15.0 ps at    1        one make signoff, 3 h 13
+        empty in one make            clean clone,                        FF; +0.3 ps    Recheck  min, SIGNOFF PASS on both
+        signoff                      one go                              in the         marker   configs; --release passes;
+                                                                         window                  figures equal run 18's
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

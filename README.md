@@ -36,18 +36,20 @@ the bound still leaves short (114 buffers), and swaps 32 cells to a
 slower Vt to keep the plan's 15 ps hold margin at factor 1 (plan, section
 16; record 18). Under the bound, hold at FF is now +0.3 ps and setup at SS
 +24.2 ps. The stages up to `make final` are release 1.2's and build its
-database unchanged; `make eco_si` starts from it. One `make signoff`
-ended SIGNOFF PASS on release 1.3's configuration (signoff/santolina_si.toml,
-[frozen] against release 1.2 passing) and on release 1.2's, with every own
-check passing, and a separate `signoff run --release` on release 1.3's
-ended SIGNOFF PASS with nothing open (run 18, record 18). That clone built
-release 1.2's stages from an empty build folder but the ECO after them in
-separate runs, so release 1.3 has not yet been rebuilt from empty in one
-`make signoff` (see Closed and open).
+database unchanged; `make eco_si` starts from it. On a clean clone of ccca1fc
+with an empty build folder, one `make signoff` (3 h 13 min) built release
+1.2's database, the ECO on it and the views of both releases, equal to the
+committed ones, and ended SIGNOFF PASS on release 1.3's configuration
+(signoff/santolina_si.toml, [frozen] against release 1.2 passing) and on
+release 1.2's, with every own check passing; a separate `signoff run
+--release` on release 1.3's configuration then ended SIGNOFF PASS with
+nothing open (run 20, record 20).
 
 The figures below come from run 18's `make signoff` at commit 80d16d3
 (release 1.3; the crosstalk rows from its `make coupling-bound` on
 sign-off's extraction) and from run 17 at commit 527ed54 (release 1.2).
+Run 20's one-go `make signoff` at ccca1fc gave the same release 1.3
+figures (record 20).
 Both configurations are judged by the same locked limits.
 
 | Target | Limit | Release 1.3 (run 18) | Source | Release 1.2 (run 17) |
@@ -133,6 +135,13 @@ swaps; the bound is an own check of `make signoff` that passes on release
 1.3 and fails on release 1.2; SIGNOFF PASS on both releases' configurations
 in one `make signoff`, and `--release` on release 1.3's (record 18).
 
+Closed in run 20: release 1.3 rebuilt from an empty build folder in one
+`make signoff` on a clean clone of ccca1fc (3 h 13 min): both releases'
+databases, views equal to the committed ones, SIGNOFF PASS on both
+configurations, every own check passing, and `--release` on release 1.3's
+configuration passing with nothing open (record 20). Run 19, an earlier
+try, was stopped before its sign-off stage (record 19).
+
 Open:
 
 - clk_core skew at most 50 ps as `scripts/clock_tree.tcl` counts it (late
@@ -145,10 +154,6 @@ Open:
   arrival still moves by up to 22.9 ps at SS, at FIR registers whose leaf
   nets couple less than the 2.4 fF threshold, since the rule halves the
   coupling of a net rather than removing it.
-- Release 1.3 was not rebuilt from an empty build folder in one go. Its
-  clone built release 1.2's stages from an empty folder at commit 42c92c0
-  (equal to release 1.2's flow), then ran `make eco_si` and, at 80d16d3,
-  `make signoff`, which redid no stage of release 1.2 (record 18).
 - The DRC deck has run on 165 of the 216 windows of release 1.3's GDS over
   13 draws (record 18); 51 windows have not been drawn.
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
@@ -180,6 +185,14 @@ release 1.2. At ccca1fc, which adds only the record of figures and the
 report excerpts, `signoff run signoff/santolina_si.toml --release` with an
 output folder of its own gave SIGNOFF PASS, 31 passed, record 21 of 21,
 nothing open (11 min, record 18).
+
+A clean clone of ccca1fc with an empty build folder then ran one `make
+signoff` (3 h 13 min): release 1.2's stages (1 h 23 min), the ECO (1 h 19
+min), the views of both releases, equal to the committed ones with the
+netlist, GDS and SPEF named in each MANIFEST, and SIGNOFF PASS on both
+configurations with every own check passing. On that build, `signoff run
+signoff/santolina_si.toml --release` with an output folder of its own gave
+SIGNOFF PASS, 31 passed, nothing open (18 min, record 20).
 
 To rebuild release 1.2, check out its commit (b38113d) and run `make
 final views`, or at release 1.3 `make final views-1.2`, which builds the
