@@ -110,11 +110,46 @@ before it gave the same counts as in run 18.
    [INFO FLW-0971] eco_si: 114 cells added, 0 resized, 229 nets routed again, 1 router markers
    [INFO FLW-0972] eco_si: 32 Vt swaps in 3 passes
 
+DRC draws
+=========
+
+``signoff`` runs the DRC deck on a sample of 44 of the die's 216 windows
+of 10 um; ``--seed`` draws another sample. On this build, whose GDS equals
+release 1.3's (SHA-256 in handoff/MANIFEST), ``signoff run
+signoff/santolina_si.toml --only drc --seed N`` drew seeds 1 to 23, three
+threads each, four at a time (about 9 min a draw). Every draw passed with
+0 markers beyond the stock classes (12,395 to 15,730 markers a draw in
+15 to 18 stock rules, noted and not judged). ``scripts/drc_windows.py`` counted the
+windows with the default draw of the ``make signoff`` run (the
+``--release`` run drew the same 44 windows)::
+
+   draw       windows  new  union        draw       windows  new  union
+   default         44   44     44        seed 12         44    2    165
+   seed 1          44   31     75        seed 13         44    1    166
+   seed 2          44   19     94        seed 14         44    2    168
+   seed 3          44   19    113        seed 15         44    1    169
+   seed 4          44   12    125        seed 16         44    0    169
+   seed 5          44   12    137        seed 17         44    0    169
+   seed 6          44    5    142        seed 18         44    2    171
+   seed 7          44    6    148        seed 19         44    1    172
+   seed 8          44    9    157        seed 20         44    3    175
+   seed 9          44    3    160        seed 21         44    1    176
+   seed 10         44    0    160        seed 22         44    1    177
+   seed 11         44    3    163        seed 23         44    0    177
+
+The default draw and seeds 1 to 12 give the same counts as in record 18.
+Of the 39 windows that no draw holds (``drc_windows.py --missing``), 25
+are more than half covered by an SRAM macro, whose inside the deck does
+not check, 4 more touch one, and 10 touch none: columns 0, 13, 14 and 16
+of row 0, columns 15 to 17 of row 1, column 2 of row 11 and column 14 of
+rows 10 and 11 (columns and rows from the lower left, counting from 0).
+How ``signoff`` chooses its windows was not looked into.
+
 Not checked
 ===========
 
-- The DRC deck still runs on sampled windows only; the draws on this
-  build are in the section that follows.
+- The DRC deck has run on 177 of the 216 windows of release 1.3's GDS;
+  39 have not been drawn.
 - Equality with run 18 rests on the views and MANIFEST of each release,
   the report excerpts and the figures; the OpenROAD databases themselves
   were not compared.
