@@ -116,10 +116,10 @@ DRC draws
 ``signoff`` runs the DRC deck on a sample of 44 of the die's 216 windows
 of 10 um; ``--seed`` draws another sample. On this build, whose GDS equals
 release 1.3's (SHA-256 in handoff/MANIFEST), ``signoff run
-signoff/santolina_si.toml --only drc --seed N`` drew seeds 1 to 23, three
-threads each, four at a time (about 9 min a draw). Every draw passed with
-0 markers beyond the stock classes (12,395 to 15,730 markers a draw in
-15 to 18 stock rules, noted and not judged). ``scripts/drc_windows.py`` counted the
+signoff/santolina_si.toml --only drc --seed N`` drew seeds 1 to 35, three
+threads each, three or four at a time (about 9 min a draw). Every draw passed with
+0 markers beyond the stock classes (12,395 to 15,972 markers a draw in
+15 to 19 stock rules, noted and not judged). ``scripts/drc_windows.py`` counted the
 windows with the default draw of the ``make signoff`` run (the
 ``--release`` run drew the same 44 windows)::
 
@@ -137,19 +137,22 @@ windows with the default draw of the ``make signoff`` run (the
    seed 10         44    0    160        seed 22         44    1    177
    seed 11         44    3    163        seed 23         44    0    177
 
+Seeds 24 to 35 then added 4 windows (one each from seeds 27, 31, 32 and
+35): 181 of 216.
+
 The default draw and seeds 1 to 12 give the same counts as in record 18.
-Of the 39 windows that no draw holds (``drc_windows.py --missing``), 25
+Of the 35 windows that no draw holds (``drc_windows.py --missing``), 23
 are more than half covered by an SRAM macro, whose inside the deck does
-not check, 4 more touch one, and 10 touch none: columns 0, 13, 14 and 16
-of row 0, columns 15 to 17 of row 1, column 2 of row 11 and column 14 of
+not check, 3 more touch one, and 9 touch none: columns 0, 13, 14 and 16
+of row 0, columns 15 and 17 of row 1, column 2 of row 11 and column 14 of
 rows 10 and 11 (columns and rows from the lower left, counting from 0).
 How ``signoff`` chooses its windows was not looked into.
 
 Not checked
 ===========
 
-- The DRC deck has run on 177 of the 216 windows of release 1.3's GDS;
-  39 have not been drawn.
+- The DRC deck has run on 181 of the 216 windows of release 1.3's GDS;
+  35 have not been drawn.
 - Equality with run 18 rests on the views and MANIFEST of each release,
   the report excerpts and the figures; the OpenROAD databases themselves
   were not compared.

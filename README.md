@@ -71,7 +71,7 @@ Both configurations are judged by the same locked limits.
 | Pin edges, layers, macro row, scan | plan, section 12 | floorplan check passes on the ECO's database | scripts/check_floorplan.py | passes |
 | Routing | no violation | signoff: 0 opens, 0 shorts, 0 rule violations; the clock route ends at 0 router markers, the hold route at 1 (Recheck) | signoff routing, flow/eco_si reports | 0 |
 | LVS | clean | passes, 0 opens and 0 shorts | signoff lvs | passes |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in each of 24 draws, 177 of 216 windows (run 20) | signoff drc, --seed | 0 in 13 draws, 164 windows |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes in each of 36 draws, 181 of 216 windows (run 20) | signoff drc, --seed | 0 in 13 draws, 164 windows |
 | Antennas | clean | N/A, ASAP7 has no antenna rules | signoff antenna | N/A |
 | Static IR drop | 3% per rail | 2.679% VDD, 2.555% VSS | signoff ir | 2.676%, 2.553% |
 | Vt mix | SLVT at most 35% | 6.3% | scripts/vt_mix.py | 6.3% |
@@ -154,9 +154,9 @@ Open:
   arrival still moves by up to 22.9 ps at SS, at FIR registers whose leaf
   nets couple less than the 2.4 fF threshold, since the rule halves the
   coupling of a net rather than removing it.
-- The DRC deck has run on 177 of the 216 windows of release 1.3's GDS over
-  24 draws (record 20); 39 windows have not been drawn, 25 of them more
-  than half covered by an SRAM macro and 10 clear of the macros.
+- The DRC deck has run on 181 of the 216 windows of release 1.3's GDS over
+  36 draws (record 20); 35 windows have not been drawn, 23 of them more
+  than half covered by an SRAM macro and 9 clear of the macros.
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
   measured.
