@@ -99,7 +99,7 @@ $(KEYS)/route: FORCE | $(RESULTS)/5_1_grt.odb
 $(KEYS)/eco: FORCE | $(RESULTS)/5_route.odb
 	$(call write_key,$@,Final,\
 	    $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/santolina.sdc \
-	    $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/eco.tcl \
+	    $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/vt_swap.tcl \
 	    $(ROOT)/flow/extract.tcl,\
 	    openroad -version; echo $(ROUTE_CORES))
 

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 set flow_dir  [file dirname [info script]]
+source $flow_dir/vt_swap.tcl
 set block     [ord::get_db_block]
 set spef      $::env(RESULTS_DIR)/5_4_eco.spef
 set started   [clock seconds]
@@ -106,6 +107,25 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -s
 if {[sta::worst_slack_cmd max] < 1e-12 * $::env(SETUP_SLACK_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
+
+# Hold: slower Vt variants first, then buffers for what is left. The
+# extracted hold slack of most hops between two flip-flops on one leaf lies
+# a few ps under the margin, which one swap of the launching flip-flop
+# covers without a cell or a wire (release 1.4's first pass buffered 368
+# such endpoints with 358 buffers here; runs, record 21). A swap is kept
+# only if every setup path through the cell keeps 30 ps at SS, so that the
+# signal-integrity ECO's window still has room. Two passes, since a
+# swapped flip-flop also captures with its slower variant's hold time.
+set vt_guard_ps 30
+set vt_swaps {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set found [vt_hold_pass $::env(ECO_HOLD_MARGIN) $vt_guard_ps $pass]
+    lappend vt_swaps {*}$found
+    utl::info FLW 954 "eco: Vt pass $pass, [llength $found] swaps"
+    if {[llength $found] == 0} {
+        break
+    }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 lap "repair"
 
@@ -116,6 +136,7 @@ lap "repair"
 set added {}
 set removed {}
 set resized {}
+set swapped {}
 set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -127,8 +148,14 @@ foreach inst [$block getInsts] {
         lappend added [list $name $master]
         dict set changed $name 1
     } elseif {[lindex [dict get $masters_before $name] 0] ne $master} {
-        lappend resized [list $name [lindex [dict get $masters_before $name] 0] $master]
-        dict set changed $name 1
+        set old [lindex [dict get $masters_before $name] 0]
+        if {[vt_base $old] eq [vt_base $master]} {
+            # Same cell in another Vt: same pins, same place, no routing
+            lappend swapped [list $name $old $master]
+        } else {
+            lappend resized [list $name $old $master]
+            dict set changed $name 1
+        }
     }
 }
 dict for {name figures} $masters_before {
@@ -140,14 +167,31 @@ dict for {name figures} $masters_before {
 # Legalization
 # Cells that did not change are LOCKED while the placer runs, so that only
 # new and resized cells move.
+#
+# New cells keep one free site on each side while they are legalized. In
+# release 1.4's first pass, with no padding, the route left 52 markers (47
+# on M2), each where a new buffer's pin at its edge abutted a neighbour's
+# pin, and routing the marker nets or the whole block again from the same
+# guides left the same 52 (runs, record 21). The fillers take the free sites
+# afterwards.
 set held {}
+set padded {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
 }
+foreach item $added {
+    lappend padded [lindex $item 0]
+}
+if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -168,8 +212,12 @@ dict for {name pins} $pins_after {
 }
 set moved 0
 dict for {name figures} $masters_after {
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $figures} {
-        continue
+    if {[dict exists $masters_before $name]} {
+        set old [dict get $masters_before $name]
+        if {[lrange $old 1 end] eq [lrange $figures 1 end]
+            && [vt_base [lindex $old 0]] eq [vt_base [lindex $figures 0]]} {
+            continue
+        }
     }
     if {[dict exists $masters_before $name] && ![dict exists $changed $name]} {
         incr moved
@@ -393,6 +441,8 @@ puts $report ""
 puts $report [format "%-34s %8d" "cells added" [llength $added]]
 puts $report [format "%-34s %8d" "cells removed" [llength $removed]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
+puts $report [format "%-34s %8d" "cells in a slower Vt" [llength $swapped]]
+puts $report [format "%-34s %8d" "of them by the Vt pass for hold" [llength $vt_swaps]]
 puts $report [format "%-34s %8d" "other cells moved" $moved]
 puts $report [format "%-34s %8d" "nets changed" $changed_nets]
 puts $report [format "%-34s %s" "routing" $routing]
@@ -417,9 +467,19 @@ foreach item $removed {
 foreach item $resized {
     puts $report [format "  %-8s %-60s %-26s %s" resized {*}$item]
 }
+foreach item $swapped {
+    puts $report [format "  %-8s %-60s %-26s %s" Vt {*}$item]
+}
+puts $report ""
+puts $report "Vt pass for hold (pass, endpoint's hold slack, ps, before and after)"
+foreach swap $vt_swaps {
+    lassign $swap pass name master slower endpoint slack new_slack
+    puts $report [format "  %d  %-50s %-26s %-26s %7.1f %7.1f  %s" \
+        $pass $name $master $slower $slack $new_slack $endpoint]
+}
 close $report
 
-utl::info FLW 950 "eco: [llength $added] added, [llength $removed] removed, [llength $resized] resized,\
+utl::info FLW 950 "eco: [llength $added] added, [llength $removed] removed, [llength $resized] resized, [llength $swapped] in a slower Vt,\
  $changed_nets nets changed, $routed routed again, router markers [lindex $markers 0] on them and [lindex $markers 1] elsewhere"
 
 exec cp $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
