@@ -106,7 +106,8 @@ $(KEYS)/eco: FORCE | $(RESULTS)/5_route.odb
 $(KEYS)/eco_vt: FORCE | $(RESULTS)/5_4_eco.odb
 	$(call write_key,$@,Final,\
 	    $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco.spef \
-	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_vt.tcl,\
+	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_vt.tcl \
+	    $(ROOT)/flow/vt_swap.tcl,\
 	    openroad -version)
 
 $(KEYS)/final: FORCE | $(RESULTS)/5_5_eco_vt.odb
@@ -240,7 +241,7 @@ $(KEYS)/eco_si_vt: FORCE | $(RESULTS)/7_2_si_hold.odb
 	$(call write_key,$@,(end),\
 	    $(RESULTS)/7_2_si_hold.odb $(RESULTS)/7_2_si_hold.sdc $(RESULTS)/7_2_si_hold.spef \
 	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
-	    $(ROOT)/flow/eco_si_vt.tcl $(ROOT)/flow/spef_scale.py,\
+	    $(ROOT)/flow/eco_si_vt.tcl $(ROOT)/flow/vt_swap.tcl $(ROOT)/flow/spef_scale.py,\
 	    openroad -version; echo $(ECO_SI_ENV))
 
 $(KEYS)/eco_si_final: FORCE | $(RESULTS)/7_3_si_vt.odb

@@ -34,29 +34,8 @@ proc worst_ps {side} {
     return [expr {1e12 * [sta::worst_slack_cmd $side]}]
 }
 
-proc limit_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-
-# The next slower variant: SLVT to LVT, LVT to RVT
-proc slower_variant {master} {
-    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
-        return ""
-    }
-    set name [expr {$vt eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
-    if {[llength [get_lib_cells -quiet */$name]] == 0} {
-        return ""
-    }
-    return $name
-}
-
-proc hold_slack {pin} {
-    set paths [find_timing_paths -to $pin -path_delay min -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-        return 1e9
-    }
-    return [get_property [lindex $paths 0] slack]
-}
+# The swap procedure (flow/vt_swap.tcl), shared with the ECO stage
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # ----------------------------------------------------------------------------
 # Setup at SS
@@ -114,51 +93,10 @@ while {$pass_swaps != 0 && $passes < 4} {
     set pass_swaps 0
     foreach mode {func shift} {
         read_constraints $mode
-        set limits [limit_violations]
-        set endpoints {}
-        foreach end [find_timing_paths -path_delay min -group_path_count 10000 \
-                         -endpoint_path_count 1 -slack_max $margin_ps] {
-            lappend endpoints [get_full_name [get_property $end endpoint]]
-        }
-
-        # Paths are found again after every swap, since a swap rebuilds the
-        # timing graph's edges around the cell.
-        foreach endpoint $endpoints {
-            set slack [hold_slack $endpoint]
-            set end [lindex [find_timing_paths -to $endpoint -path_delay min -endpoint_path_count 1] 0]
-            set cells {}
-            foreach point [get_property $end points] {
-                set pin [get_property $point pin]
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell eq "" || [get_full_name $pin] eq $endpoint} {
-                    continue
-                }
-                set name [get_full_name $cell]
-                if {$name ni $cells} {
-                    lappend cells $name
-                }
-            }
-            foreach name $cells {
-                while {$slack < $margin_ps} {
-                    set master [get_property [get_cells $name] ref_name]
-                    set slower [slower_variant $master]
-                    if {$slower eq ""} {
-                        break
-                    }
-                    replace_cell $name $slower
-                    set new_slack [hold_slack $endpoint]
-                    if {$new_slack <= $slack || [limit_violations] > $limits} {
-                        replace_cell $name $master
-                        break
-                    }
-                    lappend swaps [list $passes $mode $name $master $slower $endpoint $slack $new_slack]
-                    incr pass_swaps
-                    set slack $new_slack
-                }
-                if {$slack >= $margin_ps} {
-                    break
-                }
-            }
+        foreach swap [vt_hold_pass $margin_ps "" [list $passes $mode]] {
+            lassign $swap label name master slower endpoint slack new_slack
+            lappend swaps [list {*}$label $name $master $slower $endpoint $slack $new_slack]
+            incr pass_swaps
         }
     }
 }
