@@ -87,7 +87,9 @@ if {$step eq "hold"} {
         }
     }
 
-    # Legalization with every unchanged cell LOCKED
+    # Legalization with every unchanged cell LOCKED, and one free site on
+    # each side of every new cell, as in the flow's ECO stage (a new buffer
+    # whose pin abuts a neighbour's left router markers there)
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
@@ -95,7 +97,17 @@ if {$step eq "hold"} {
             lappend held $inst
         }
     }
+    set padded {}
+    foreach item $added {
+        lappend padded [lindex $item 0]
+    }
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+    }
     detailed_placement
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+    }
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
