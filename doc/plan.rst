@@ -1087,14 +1087,31 @@ margin there, and extraction of the routed design takes about 14 ps off
 the worst hold endpoint at FF (15.0 to 1.4 ps in run 10). The ECO stage
 therefore repairs once more on extracted wires, in three steps.
 
+Most endpoints that extraction puts under the margin are hops between two
+flip-flops on one leaf, a few ps short: release 1.4's first pass buffered
+368 of them with 358 of the stage's 541 buffers (runs, record 21). An
+SDFHx1 that goes from LVT to RVT launches about 8 ps later at FF, so the
+repair step tries slower Vt variants before any buffer, and buffers only
+what they leave. The first pass's new buffers also left 52 router
+markers, M2 shorts where another net's wire crossed a new buffer's output
+pin, and routing again from the same guides did not move them; new cells
+are therefore legalized with one free site on each side, so that none
+stands against another cell's pins. With both changes the stage added 45
+cells and ended at 0 markers; which of the two cleared the markers was not
+separated.
+
 .. table:: ECO steps
 
    ====================  ======================================================
    Step                  Action
    ====================  ======================================================
    Repair                Extraction in a session of its own, then slew,
-                         capacitance, setup by sizing and hold by buffers, to
-                         the margin, with every unchanged cell held in place
+                         capacitance and setup by sizing; hold first by
+                         slower Vt variants of the cells on each endpoint's
+                         worst path (kept only where every setup path through
+                         the cell keeps 30 ps at SS), then by buffers, to the
+                         margin. New cells are legalized with one free site
+                         on each side and every unchanged cell held in place.
    Routing               Only the changed nets are routed again. The clock
                          nets keep their wires, and their double-spacing rule
                          drops to the LEF's spacing on M1 and M2 for the

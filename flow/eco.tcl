@@ -116,17 +116,27 @@ if {[sta::worst_slack_cmd max] < 1e-12 * $::env(SETUP_SLACK_MARGIN)} {
 # only if every setup path through the cell keeps 30 ps at SS, so that the
 # signal-integrity ECO's window still has room. Two passes, since a
 # swapped flip-flop also captures with its slower variant's hold time.
+#
+# The stage times both corners at once, and the SDC then takes the port
+# budgets from the register nearest the mean clock arrival at both, so an
+# input port's path can read up to 1.3 ps better here than at FF alone, as
+# sign-off times hold (runs, record 12). Repairing 2 ps over the margin
+# swapped 1,403 cells and added 57, and its route stopped in DRT-1231; the
+# second attempt in this session ended at 198 markers, the count at which
+# the first had stopped (runs, record 21). The stage therefore repairs to
+# the plan's margin itself.
 set vt_guard_ps 30
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set vt_swaps {}
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set found [vt_hold_pass $::env(ECO_HOLD_MARGIN) $vt_guard_ps $pass]
+    set found [vt_hold_pass $hold_margin $vt_guard_ps $pass]
     lappend vt_swaps {*}$found
     utl::info FLW 954 "eco: Vt pass $pass, [llength $found] swaps"
     if {[llength $found] == 0} {
         break
     }
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 lap "repair"
 
 # ----------------------------------------------------------------------------
@@ -168,12 +178,15 @@ dict for {name figures} $masters_before {
 # Cells that did not change are LOCKED while the placer runs, so that only
 # new and resized cells move.
 #
-# New cells keep one free site on each side while they are legalized. In
-# release 1.4's first pass, with no padding, the route left 52 markers (47
-# on M2), each where a new buffer's pin at its edge abutted a neighbour's
-# pin, and routing the marker nets or the whole block again from the same
-# guides left the same 52 (runs, record 21). The fillers take the free sites
-# afterwards.
+# New cells keep one free site on each side while they are legalized, so
+# that none stands against another cell's pins. In release 1.4's first
+# pass, with 541 new buffers and no padding, the route left 52 markers (47
+# on M2, where another net's wire crossed a new buffer's output pin), and
+# routing the marker nets or the whole block again from the same guides
+# left the same 52 (runs, record 21). The second pass, with the Vt pass
+# first and the padding, added 45 cells and ended at 0; which of the two
+# changes cleared the markers was not separated. The fillers take the free
+# sites afterwards.
 set held {}
 set padded {}
 foreach inst [$block getInsts] {
@@ -438,6 +451,7 @@ foreach label {slew capacitance} index {0 1} {
         [lindex [dict get $before func limits] $index] [lindex [dict get $after func limits] $index]]
 }
 puts $report ""
+puts $report [format "%-34s %8.1f" "hold repair margin (ps)" $hold_margin]
 puts $report [format "%-34s %8d" "cells added" [llength $added]]
 puts $report [format "%-34s %8d" "cells removed" [llength $removed]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
