@@ -250,10 +250,20 @@ $(KEYS)/eco_si_final: FORCE | $(RESULTS)/7_3_si_vt.odb
 	    $(ROOT)/flow/final_report.tcl $(ROOT)/flow/timing_report.tcl,\
 	    openroad -version; klayout -v)
 
+# Should the router stop in DRT-1231, the step records the pins that it
+# names and fails; it then runs again in a fresh session with their nets
+# opened, at most three times, as long as each run records a new pin.
+NO_ACCESS = $(RESULTS)/7_1_si_route_no_access.txt
 $(RESULTS)/7_1_si_route.odb: $(KEYS)/eco_si_route
 	rm -f $(RESULTS)/7_*
-	ECO_SI_STEP=route $(ECO_SI_ENV) $(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
-	    RUN_LOG_NAME_STEM=7_1_si_route run
+	for attempt in 1 2 3; do \
+	    before=0; test -f $(NO_ACCESS) && before=$$(wc -l < $(NO_ACCESS)); \
+	    if ECO_SI_STEP=route $(ECO_SI_ENV) $(ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	        RUN_LOG_NAME_STEM=7_1_si_route run; then break; fi; \
+	    after=0; test -f $(NO_ACCESS) && after=$$(wc -l < $(NO_ACCESS)); \
+	    if [ $$after -le $$before ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	    echo "eco_si: route step run again with $$after pins without access point"; \
+	done
 	test -f $@
 
 $(RESULTS)/7_2_si_hold.odb: $(KEYS)/eco_si_hold

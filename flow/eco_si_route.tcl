@@ -52,8 +52,55 @@ if {$step eq "route"} {
     }
     lap "rule on [llength $chosen] nets"
 
+    # Pins that an earlier run of this step found without an access point
+    # (DRT-1231): their nets are opened too, so that this route, in a fresh
+    # session, takes them from the start. The router stops at such a pin
+    # when it rips up a net that the step did not open (release 1.4:
+    # u_solver.entry_value[19]_reg/D); the Makefile's rule then runs the
+    # step again, at most three times, with the pins recorded below.
+    set access_file $::env(RESULTS_DIR)/7_1_si_route_no_access.txt
+    set no_access {}
+    if {[file readable $access_file]} {
+        set file [open $access_file]
+        set no_access [split [string trim [read $file]] "\n"]
+        close $file
+    }
+    set opened_for_access 0
+    foreach pin $no_access {
+        set term [lindex [split $pin /] end]
+        set inst_name [string range $pin 0 end-[expr {[string length $term] + 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\" ""} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+            error "eco_si: pin $pin of $access_file not found"
+        }
+        set net [[$inst findITerm $term] getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            open_net $net
+            incr opened_for_access
+        }
+    }
+
     set saved [lower_rules {SI_CLK}]
-    set markers [route rule]
+    if {[catch {route rule} markers]} {
+        set log [open [file join $::env(LOG_DIR) 7_1_si_route.log]]
+        set text [read $log]
+        close $log
+        set found {}
+        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            if {$pin ni $no_access && $pin ni $found} {
+                lappend found $pin
+            }
+        }
+        if {[llength $found] > 0} {
+            set file [open $access_file a]
+            puts $file [join $found "\n"]
+            close $file
+        }
+        error "$markers; [llength $found] pins without access point recorded for the next run"
+    }
     restore_rules $saved
     lap "detailed routing"
     if {![design_is_routed]} {
@@ -71,6 +118,8 @@ if {$step eq "route"} {
         coupling threshold to data nets: $threshold fF"
     puts $report "  nets given the rule and routed again: [llength $chosen]; chosen but kept, since they have\
         the tree's double-spacing rule already: [llength $kept]; router markers after the route: $markers"
+    puts $report "  pins without access point in earlier runs of the step, their nets opened: [llength $no_access]\
+        ([join $no_access {, }]); nets opened for them: $opened_for_access"
     puts $report ""
     puts $report [format "  %-40s %-12s %8s %8s  %-30s %s" net "old rule" "to data" ground reason "largest aggressors (fF)"]
     foreach item [concat [lsort -real -decreasing -index 2 $chosen] [lsort -real -decreasing -index 2 $kept]] {
