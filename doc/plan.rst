@@ -992,7 +992,7 @@ instance (``scripts/clock_power.py``, runs, record 21).
    ==============================  =====  =====
    Leaf buffers                      588  4.07
    Unit gates and their branches     110  0.96
-   Root, trunk and latency buffers    49  0.57
+   Root, trunk, latency buffers       49  0.57
    Register-bank gates                80  0.05
    Dummy loads                       499  0.19
    clk_cfg balancing chain             7  0.01

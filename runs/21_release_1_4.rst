@@ -59,7 +59,7 @@ network), which the script checks to 1%.
    Leaf buffers, u_engine                 199  1.473  25.2%
    Leaf buffers, other units              235  0.664  11.4%
    Unit gates and their branches          110  0.960  16.4%
-   Latency buffers at the clk_core root    34  0.382   6.5%
+   Latency buffers, clk_core root          34  0.382   6.5%
    Root and trunk, both clocks             15  0.191   3.3%
    Dummy loads                            499  0.186   3.2%
    Register-bank gates and branches        80  0.052   0.9%
@@ -145,8 +145,10 @@ below, often a flip-flop's clock leaf. A second version of the stage that
 opened both nets of every marker and routed them again, twice, gave the
 same 52 markers (commit a984bb8), and a third that routed the whole block
 again (commit 5f044c3, 49,730 nets, 39 min) gave the same 52 once more,
-at the same places. The markers are therefore fixed by where the new
-buffers stand, not by the wires around them. A fourth version moved each
+at the same places. That was read then as markers fixed by where the new
+buffers stand, not by the wires around them; all three routes ran in the
+session in which the first route had stopped in DRT-1231, which the
+second pass below reads differently. A fourth version moved each
 new cell on a marker net two rows and routed its nets again (commit
 8eddfd6); its route stopped in DRT-1231 on the scan enable pin of
 u_engine.u_product_unit.pair3[31]_reg beside a moved buffer, and since
@@ -211,18 +213,145 @@ one that the ECO starts from. Its Vt stage stopped at +13.9 ps on one scan
 hop (u_solver.reciprocal_zero_reg to memory_address[0]_reg/SI), under the
 15 ps margin that the signal-integrity ECO's own Vt step must restore.
 
+Second pass: slower Vt before buffers
+=====================================
+
+The first pass's cause table points at the ECO stage's 358 buffers on
+hops between two flip-flops of one leaf, each a few ps under the margin
+once the wires are extracted. Its Vt stage showed that an SDFHx1 going
+from LVT to RVT launches about 8 ps later at FF (13.4 to 20.4 ps on
+u_regs.coef_im_hold[28]_reg/D, for one). The ECO stage (commit accd0fc)
+therefore takes slower Vt variants of the cells on each endpoint's worst
+hold path first, launching register first, keeps a swap only where every
+setup path through the cell keeps 30 ps at SS, and buffers what the swaps
+leave (``flow/vt_swap.tcl``, shared since commit 0550292 with the flow's
+Vt stage and the signal-integrity ECO's Vt step). New cells are legalized
+with one free site on each side. On the same routed database (the flow's
+stages up to the route unchanged, so they were not run again):
+
+.. code-block:: text
+
+   [INFO FLW-0954] eco: Vt pass 1, 456 swaps
+   [INFO FLW-0954] eco: Vt pass 2, 70 swaps
+   [INFO RSZ-0046] Found 41 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 43 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0950] eco: 45 added, 0 removed, 0 resized, 526 in a slower Vt, 87 nets
+     changed, 87 routed again, router markers 0 on them and 0 elsewhere
+
+The stage added 45 cells (43 hold buffers and 2 of slew repair) in place
+of 541 and routed 87 nets in one attempt, with no DRT-1231, to 0 markers.
+Its worst slacks on extracted wires, both corners loaded: setup at SS
++139.7 ps in func, hold at FF +13.4 ps in func and shift. The Vt stage
+after it (FF alone) swapped 55 more cells and ended at +14.8 ps in func
+and +15.0 ps in shift; setup at SS stayed at +139.7 ps. The two endpoints
+under 15 ps at FF alone are input port paths whose cells are all RVT
+already, so no slower variant is left on them:
+
+.. code-block:: text
+
+   s_axi_araddr[0] -> u_regs.read_address[0]_reg/D      14.97 ps
+   scan_in[1] -> u_fir.product_rows[538]_reg/SI         14.76 ps
+
+With both corners loaded, the SDC takes the port budgets from the
+register nearest the mean clock arrival at each corner, and such a path
+reads up to 1.3 ps better than at FF alone (record 12), so the ECO stage
+saw both over its margin. A third run repaired 2 ps over the margin: it
+swapped 1,403 cells and added 57, and its route stopped in DRT-1231 on
+u_solver.entry_value[19]_reg/D in the second iteration, at 198 markers.
+The stage opened that net and routed again in the same session, and that
+route ended at 198 markers, 195 of them on nets that it had not opened
+(128 Recheck, 26 shorts on M2 and M3, 24 end-of-line keep-outs, 14
+spacing). That the second route ends at the count at which the first
+stopped suggests that the router keeps the stopped route's state within
+one session. The first pass's route had stopped in DRT-1231 as well
+before its 52 markers, and its two later routes, run in the same session,
+ended at the same 52, which fits the same reading; it was not tested
+further. The stage stays at the plan's margin (commit 631197b), and the
+signal-integrity ECO's steps below start from the second run's database.
+
+A fifth attempt at global routing took the same Vt pass ahead of the
+stage's own repair (a hook wrapping the flow's repair procedure, on a
+copy of attempt D's tree): it swapped 809 and then 213 cells, and the
+stage's repair then stopped in EST-0104 (inconsistent parasitics state),
+with the estimates taken again after the swaps and with the swaps inside
+an incremental global route alike. It was not judged and is not in the
+flow.
+
+
+Figures of the second pass's flow database
+------------------------------------------
+
+The flow's final database of the second pass (``make final`` with the
+flow of commit 4ec04ba, which changes no stage before the ECO stage since
+the first pass) signs off as the flow's database: ``signoff run
+signoff/santolina.toml --record`` gave SIGNOFF PASS, 28 passed (not
+applicable: frozen, antenna, rebuilt, levels, faults, record), with DRC,
+LVS and routing passing. Its hold buffers by class, on the flow's
+extraction (``scripts/hold_cause.tcl``, FF, func):
+
+.. table:: Hold buffers of the second pass's flow database by endpoint class, FF, func
+
+   ===============================  =======  =========  =======  ========
+   Endpoint class                   Buffers  Endpoints  Per end  Net skew
+   ===============================  =======  =========  =======  ========
+   Scan hop, different leaves           117        105     1.11      20.3
+   Scan hop, one leaf                    77         82     0.94       9.1
+   Hop after the lockup latch            10          1    10.00      89.8
+   scan_in to the first SI               19          5     3.80      49.4
+   SRAM input                           555        318     1.75      19.9
+   Between clk_cfg and clk_core         446        202     2.21      86.3
+   Register data pin                    445        538     0.83      21.0
+   All                                1,669      1,254     1.33         -
+   ===============================  =======  =========  =======  ========
+
+Of the 5,677 hops on one leaf that have no buffer, the worst has 15.0 ps
+of hold slack; the one-leaf hops' buffers fell from 358 to 77. The other
+figures, from signoff's full run on the flow database (``--record``), its
+idle window (signoff/santolina_idle.toml with ``-D variant=base``,
+``--only power``, and ``scripts/idle_power.sh``) and
+``scripts/clock_tree.tcl`` on the flow's extraction:
+
+.. table:: Second pass, flow database, against release 1.3
+
+   ==========================================  ===============  ===============
+   Figure                                      Release 1.3      Second pass,
+                                                                flow database
+   ==========================================  ===============  ===============
+   Standard-cell power at TT, workload (mW)    16.388           14.147
+   Clock network power (mW)                    5.849            3.675
+   Leakage (mW)                                0.877            0.859
+   Idle standard-cell power (mW; of full)      1.501; 9.2%      1.324; 9.4%
+   clk_core insertion; skew (ps)               264.3; 97.0      264.9; 71.5
+   clk_cfg insertion; skew (ps)                265.3; -         267.7; 44.3
+   SRAM clock pin lead on the register mean    -38.4 to +9.1    +2.4 to +23.4
+   Hold buffers in all                         4,543            1,669
+   Setup at SS, factor 1, func (signoff)       +75.2            +139.7
+   Hold at FF, factor 1, func (signoff)        +15.0            +14.8
+   Static drop VDD; VSS                        2.679%; 2.555%   2.403%; 2.184%
+   ==========================================  ===============  ===============
+
+Release 1.3's column is its released database, after its ECO; the second
+pass's is its flow database, before the signal-integrity ECO, whose hold
+buffers come on top. The worst hold path at FF is scan_in[1] to
+u_fir.product_rows[538]_reg/SI at +14.8 ps, under the plan's 15 ps.
+
 Not done or not checked
 =======================
 
-The ECO stage's 52 markers are not mended, ``make eco_si`` was not run,
-and no ``make signoff`` has run on release 1.4: no SIGNOFF verdict, no DRC,
-LVS or routing check, no hand-off views or Liberty latencies, no layout
-picture, no scan flush or reset simulation of its netlist and no one-go
-run on a clean clone. The power figures are signoff's power check alone
-(``--only power``) on the first pass's flow database, whose 52 router
-markers would fail its routing check. The hold buffers that the
-signal-integrity ECO will add are not known; with 2,165 before it and 122
-endpoints under 0 in the window, the target of 2,250 is likely missed.
-The review's open findings (design review, R24 to R27) are not acted on in
-the flow: the junction hops between branches, the segment after the
-lockup latch, a check of the reordered chains and the long port hops.
+Written while the signal-integrity ECO of the second pass was running:
+its rule step stopped in DRT-1231 on u_solver.entry_value[19]_reg/D,
+recorded the pin and ran again in a fresh session with that net opened
+(commit 4ec04ba). Not run on release 1.4 when this was written: the
+signal-integrity ECO's hold, Vt and final steps, signoff's full run on
+the release configuration (signoff/santolina_si.toml, with its [frozen]
+check and goals), the crosstalk bound on the release, the hand-off views
+and Liberty latencies, the integration notes, scan flush and reset
+simulation of the release netlist, the release's layout picture, and the
+one-go ``make signoff`` on a clean clone with ``--release``. The hold
+margin of 15 ps at factor 1 is missed by 0.2 ps on the flow database; the
+signal-integrity ECO's window repair and Vt step may or may not mend it.
+That a stopped route leaves its state in the session is a reading of two
+cases (the first pass's 52 markers and the third run's 198), not a tested
+fact; the flow's ECO stage still retries in its own session, and the
+second pass did not need that retry.

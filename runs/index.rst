@@ -85,4 +85,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         order, leaves,               pass; ECO                           FF; -32.4 ps   router   global route; 2,165 hold
         SRAM lead (work in           route redone                        in the window  markers  buffers, 3.68 mW clock,
         progress)                                                        before ECO              14.19 mW cells, skew 71.4
+   21   Release 1.4,        4ec04ba  final, flow   +139.7      0         +14.8 ps at    0        Vt before buffers in the
+        second pass (work            database;                           FF             markers  ECO: 45 cells added, 526
+        in progress)                 signoff PASS                                                swaps; 1,669 hold buffers,
+                                     on it                                                       3.68 mW clock, 14.15 mW
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

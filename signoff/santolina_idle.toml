@@ -8,8 +8,9 @@
 
 include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
-# The flow's variant whose final database is judged: si, the signal-integrity
-# ECO of release 1.3, or base, release 1.2 (-D variant=base)
+# The flow's variant whose final database is judged: si, the release's
+# signal-integrity ECO, or base, the flow's final database before it
+# (-D variant=base)
 [vars]
 variant = "si"
 

@@ -29,42 +29,45 @@ pins on the south edge.*
 **Release 1.4 is in progress and not signed off; release 1.3 (commit
 ccca1fc) is the signed-off release.** Release 1.4 builds the same RTL,
 pins and outline again to recover hold buffers and clock power at their
-cause (plan, sections 10.5, 14 and 15; record 21). In release 1.3, 2,569
-of its 4,543 hold buffers served scan hops between two leaves of the
-clock tree and 1,018 served SRAM inputs whose clocks were balanced to the
-latest registers, and its 588 leaf buffers of 11 or 12 registers each
+cause (plan, sections 10.5, 14, 15 and 16.6; record 21). In release 1.3,
+2,569 of its 4,543 hold buffers served scan hops between two leaves of
+the clock tree and 1,018 served SRAM inputs whose clocks were balanced to
+the latest registers, and its 588 leaf buffers of 11 or 12 registers each
 drew 4.07 of its 5.85 mW of clock power. Release 1.4 reorders each scan
 chain along the built tree, clusters up to 30 registers on a leaf, brings
-the SRAM clock pins ahead of the register mean and the late ungated branch
-back, and runs the signal-integrity ECO again on its own database. The
-figures below come from run 21 in a build folder of this machine, not
-from a clean clone, on the first pass to the flow's final database, before
-its signal-integrity ECO (record 21), and the sign-off stage has not been
-run on release 1.4 yet.
+the SRAM clock pins ahead of the register mean and the late ungated
+branch back, repairs hold on extracted wires by slower Vt variants before
+any buffer, and runs the signal-integrity ECO again on its own database.
 
-| Figure | Target of release 1.4 | Release 1.3 | Release 1.4, first pass (run 21) |
+The figures below come from run 21's second pass, in a build folder of
+this machine (not a clean clone), with the flow of commit 4ec04ba: the
+flow's final database, before the signal-integrity ECO, judged by
+`signoff run signoff/santolina.toml` (SIGNOFF PASS, 28 passed) and the
+project's own scripts (record 21). The signal-integrity ECO, its sign-off
+and the hand-off views of release 1.4 had not ended when these figures
+were written.
+
+| Figure | Target of release 1.4 | Release 1.3 | Release 1.4, flow database (run 21) |
 |---|---|---|---|
-| Standard-cell power, TT, workload | at most 15.57 mW | 16.388 mW | 14.185 mW, flow database (signoff power) |
-| Clock network power | reported | 5.849 mW | 3.678 mW |
-| Idle standard-cell power | 15% of full load, at most 1.501 mW | 1.501 mW, 9.2% | 1.328 mW, 9.4% |
-| Hold buffers in all | at most 2,250 | 4,543 | 2,165 before the ECO |
-| clk_core skew; insertion (scripts/clock_tree.tcl) | skew at most 97.0 ps, insertion under 300 ps | 97.0; 264.3 ps | 71.4; 264.7 ps |
-| Hold at FF, factor 1 | 15 ps (plan) | +15.0 ps | +13.9 ps before the ECO |
-| Hold at FF in the crosstalk window | 0 ps | +0.3 ps | -32.4 ps before the ECO (122 endpoints) |
-| Setup at SS, factor 1 | 0 ps | +75.2 ps | +140.8 ps |
+| Standard-cell power, TT, workload | at most 15.57 mW | 16.388 mW | 14.147 mW (signoff power) |
+| Clock network power | reported | 5.849 mW | 3.675 mW |
+| Idle standard-cell power | 15% of full load, at most 1.501 mW | 1.501 mW, 9.2% | 1.324 mW, 9.4% |
+| Hold buffers in all | at most 2,250 | 4,543 | 1,669 before the signal-integrity ECO (scripts/hold_cause.tcl) |
+| clk_core skew; insertion (scripts/clock_tree.tcl) | skew at most 97.0 ps, insertion under 300 ps | 97.0; 264.3 ps | 71.5; 264.9 ps |
+| Hold at FF, factor 1 | 15 ps (plan) | +15.0 ps | +14.8 ps (scan_in[1] to a scan input) |
+| Setup at SS, factor 1 | 0 ps | +75.2 ps | +139.7 ps |
+| Static drop, VDD; VSS | 3% | 2.679%; 2.555% | 2.403%; 2.184% |
+| DRC, LVS, routing | clean | pass | pass (signoff, flow database) |
 
-The first pass's ECO route left 52 router markers (M2 shorts beside new
-hold buffers), so its database is not a release. Routing the marker nets
-again, routing the whole block again and moving the buffers two rows did
-not mend them (record 21), and the ECO stage is back to release 1.3's
-version, which ends at those markers. What is
-open in release 1.4: the release database from that stage and its ECO,
-hold buffers (2,165 before the signal-integrity ECO, which adds more, so
-the 2,250 target is likely missed), the 15 ps hold margin at factor 1 on
-one scan hop, SIGNOFF PASS, the hand-off views, the Liberty latencies, the
-layout picture and the one-go `make signoff` on a clean clone. The review
-of the changed plan sections (design review, section 5, R24 to R34) lists
-what the reorder and the SRAM lead still leave open.
+What is open in release 1.4: the signal-integrity ECO's database and its
+figures (hold under the crosstalk bound, the ECO's hold buffers), the
+15 ps hold margin at factor 1 (two input port paths at 14.76 and 14.97 ps
+at FF alone, with no slower Vt left on their cells), SIGNOFF PASS on the
+release configuration, the hand-off views with their Liberty latencies,
+the integration notes, the layout picture, and the one-go `make signoff`
+on a clean clone with `--release`. The review of the changed plan
+sections (design review, section 5, R24 to R34) lists what the reorder
+and the SRAM lead still leave open.
 
 **Release 1.3 is commit ccca1fc: the signal-integrity ECO on release
 1.2's final database.** Release 1.2 signs off, but its crosstalk bound left
@@ -182,7 +185,11 @@ configurations, every own check passing, and `--release` on release 1.3's
 configuration passing with nothing open (record 20). Run 19, an earlier
 try, was stopped before its sign-off stage (record 19).
 
-Done in run 21 (release 1.4, not yet a release): the cause of release
+Done in run 21 (release 1.4, not yet a release): the ECO stage's hold
+repair by slower Vt variants first and its padded legalization (45 cells
+added in place of 541, 0 router markers in place of 52), and the
+signal-integrity ECO's rule step run again in a fresh session after a
+stop in DRT-1231; the cause of release
 1.3's hold buffers by endpoint class and of its clock power by tree part
 (`scripts/hold_cause.tcl`, `scripts/clock_power.py`); the plan's scan
 and clock tree sections changed and reviewed (design review, section 5);
@@ -197,7 +204,7 @@ Open:
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
   Three structures were tried (record 10); run 18 has 97.0 ps (release
   1.2: 95.5 ps), and `signoff`'s own skew figure is 53.7 ps (52.5 ps).
-  Release 1.4's first pass has 71.4 ps on its flow database (record 21).
+  Release 1.4 has 71.5 ps on its flow database (run 21, second pass).
 - Crosstalk is bounded, not analysed. Release 1.3 meets the bound with
   +0.3 ps of hold at FF; the bound knows no switching windows, and no
   signal-integrity timer is on this machine. Under the bound a clock pin's
