@@ -83,7 +83,12 @@ if {$step eq "route"} {
         }
     }
 
-    set saved [lower_rules {SI_CLK}]
+    # Every rule, SI_CLK too, drops to the LEF's spacing on M1 and M2 for
+    # the route, as in the hold step and the flow's ECO stage, and is put
+    # back after it. With SI_CLK kept double on M1 and M2, release 1.4's
+    # rule route stopped in DRT-1231 on the D or SE pin of a flip-flop in
+    # each of three runs, a new pin each time (runs, record 21).
+    set saved [lower_rules {}]
     if {[catch {route rule} markers]} {
         set log [open [file join $::env(LOG_DIR) 7_1_si_route.log]]
         set text [read $log]
