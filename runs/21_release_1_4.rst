@@ -336,22 +336,58 @@ pass's is its flow database, before the signal-integrity ECO, whose hold
 buffers come on top. The worst hold path at FF is scan_in[1] to
 u_fir.product_rows[538]_reg/SI at +14.8 ps, under the plan's 15 ps.
 
+Signal-integrity ECO of the second pass
+---------------------------------------
+
+``make eco_si`` on the second pass's flow database did not get past its
+rule step. The step gives the double-spacing rule SI_CLK to the clock
+nets on SRAM clock pins and to those that couple over 2.4 fF to data
+nets, and routes them again; the router's search and repair rips up nets
+around them. Its route stopped in DRT-1231 (a pin without access point)
+on the D or SE pin of a flip-flop that the step had not opened, in the
+second or third iteration of each run. From commit 4ec04ba the step
+records such pins and runs again in a fresh session with their nets
+opened, at most three times:
+
+.. table:: Rule step runs on the second pass's flow database
+
+   ===  ===============================================  ============================
+   Run  Pins opened up front                             Stop
+   ===  ===============================================  ============================
+   1    none                                             DRT-1231 on
+                                                         u_solver.entry_value[19]_reg/D
+   2    the one above                                    DRT-1231 on
+                                                         u_solver.merge_rows[1026]_reg/SE
+                                                         and set_count[8]_reg/D
+   3    the three above                                  DRT-1231 on
+                                                         u_engine.old_entry[34]_reg/SE,
+                                                         at 70 markers in iteration 3
+   ===  ===============================================  ============================
+
+Each run found a new pin, so opening the named nets does not converge
+here. A fresh session that ran the router's pin_access on the flow
+database found a preferred access point on each of the first three pins
+and no pin without one (173,992 standard-cell pins), so the stops are not
+access points missing from the database; they arise during the route.
+The step keeps SI_CLK's double spacing on M1 and M2, where the tree's own
+rules drop to the LEF's spacing for the route. Commit a8c4136 lowers
+SI_CLK on M1 and M2 for the rule route too, as the hold step does; its
+first run had not ended when this record was written. Release 1.3's rule
+step, on its own tree, never stopped in DRT-1231.
+
 Not done or not checked
 =======================
 
-Written while the signal-integrity ECO of the second pass was running:
-its rule step stopped in DRT-1231 on u_solver.entry_value[19]_reg/D,
-recorded the pin and ran again in a fresh session with that net opened
-(commit 4ec04ba). Not run on release 1.4 when this was written: the
-signal-integrity ECO's hold, Vt and final steps, signoff's full run on
-the release configuration (signoff/santolina_si.toml, with its [frozen]
-check and goals), the crosstalk bound on the release, the hand-off views
-and Liberty latencies, the integration notes, scan flush and reset
-simulation of the release netlist, the release's layout picture, and the
-one-go ``make signoff`` on a clean clone with ``--release``. The hold
-margin of 15 ps at factor 1 is missed by 0.2 ps on the flow database; the
-signal-integrity ECO's window repair and Vt step may or may not mend it.
-That a stopped route leaves its state in the session is a reading of two
-cases (the first pass's 52 markers and the third run's 198), not a tested
+Not run on release 1.4: the signal-integrity ECO past its rule step
+(above), so its hold buffers, hold under the crosstalk bound, the Vt
+step and the release's database; signoff's full run on the release
+configuration (signoff/santolina_si.toml, with its [frozen] check and
+goals); the crosstalk bound on the release; the hand-off views and
+Liberty latencies; the integration notes; scan flush and reset simulation
+of the release netlist; the release's layout picture; and the one-go
+``make signoff`` on a clean clone with ``--release``. The hold margin of
+15 ps at factor 1 is missed by 0.2 ps on the flow database. That a
+stopped route leaves its state in the session is a reading of two cases
+(the first pass's 52 markers and the third run's 198), not a tested
 fact; the flow's ECO stage still retries in its own session, and the
 second pass did not need that retry.

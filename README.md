@@ -43,9 +43,10 @@ The figures below come from run 21's second pass, in a build folder of
 this machine (not a clean clone), with the flow of commit 4ec04ba: the
 flow's final database, before the signal-integrity ECO, judged by
 `signoff run signoff/santolina.toml` (SIGNOFF PASS, 28 passed) and the
-project's own scripts (record 21). The signal-integrity ECO, its sign-off
-and the hand-off views of release 1.4 had not ended when these figures
-were written.
+project's own scripts (record 21). The signal-integrity ECO did not get
+past its rule step: in each of three runs its route stopped in DRT-1231 on
+a flip-flop pin that the step had not opened, a new pin each time, so
+release 1.4 has no release database, sign-off or hand-off views yet.
 
 | Figure | Target of release 1.4 | Release 1.3 | Release 1.4, flow database (run 21) |
 |---|---|---|---|
@@ -59,8 +60,11 @@ were written.
 | Static drop, VDD; VSS | 3% | 2.679%; 2.555% | 2.403%; 2.184% |
 | DRC, LVS, routing | clean | pass | pass (signoff, flow database) |
 
-What is open in release 1.4: the signal-integrity ECO's database and its
-figures (hold under the crosstalk bound, the ECO's hold buffers), the
+What is open in release 1.4: the signal-integrity ECO's rule route
+(commit a8c4136 drops its rule to the LEF's spacing on M1 and M2 for the
+route, as the other rules are, untried when this was written), the ECO's
+database and its figures (hold under the crosstalk bound, the ECO's hold
+buffers, which come on top of the 1,669), the
 15 ps hold margin at factor 1 (two input port paths at 14.76 and 14.97 ps
 at FF alone, with no slower Vt left on their cells), SIGNOFF PASS on the
 release configuration, the hand-off views with their Liberty latencies,
@@ -187,9 +191,7 @@ try, was stopped before its sign-off stage (record 19).
 
 Done in run 21 (release 1.4, not yet a release): the ECO stage's hold
 repair by slower Vt variants first and its padded legalization (45 cells
-added in place of 541, 0 router markers in place of 52), and the
-signal-integrity ECO's rule step run again in a fresh session after a
-stop in DRT-1231; the cause of release
+added in place of 541, 0 router markers in place of 52); the cause of release
 1.3's hold buffers by endpoint class and of its clock power by tree part
 (`scripts/hold_cause.tcl`, `scripts/clock_power.py`); the plan's scan
 and clock tree sections changed and reviewed (design review, section 5);

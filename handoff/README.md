@@ -3,7 +3,9 @@
 ## 1. Views
 
 This folder holds the views of the `santolina` hard macro that the chip
-integrator reads, those of release 1.4. They are written by `make views`
+integrator reads. Until release 1.4 is signed off they are release 1.3's
+(run 18, commit 80d16d3); release 1.4's replace them when they exist.
+They are written by `make views`
 from the final database of the signal-integrity ECO (`make eco_si`, the
 flow's variant si) and copied here by `make handoff`; views built from any
 other database are never placed here. The views of releases 1.2 and 1.3
