@@ -336,6 +336,26 @@ pass's is its flow database, before the signal-integrity ECO, whose hold
 buffers come on top. The worst hold path at FF is scan_in[1] to
 u_fir.product_rows[538]_reg/SI at +14.8 ps, under the plan's 15 ps.
 
+Views written from the flow database with ``make views`` (VIEW_ODB,
+VIEW_SPEF and VIEW_GDS naming it, into a folder of the build, not
+handoff/) give a LEF whose outline, 243 pins and 18 strap shapes equal
+release 1.3's committed LEF (``make check-outline`` on them: PASS). Their
+Liberty models carry these clock pin latencies, minimum and maximum over
+rise and fall, against release 1.3's committed models; the
+signal-integrity ECO moved release 1.3's by up to 2 ps, so the release's
+own will differ a little:
+
+.. table:: Clock pin latencies in the Liberty models (ps), flow database of the second pass and release 1.3
+
+   ========  ======  ==============  ==============  =============  =============
+   Clock     Corner  Minimum, flow   Maximum, flow   Minimum, 1.3   Maximum, 1.3
+   ========  ======  ==============  ==============  =============  =============
+   clk_core  SS      229.9           300.7           226.7          319.8
+   clk_core  FF      155.2           198.1           153.2          207.7
+   clk_cfg   SS      256.6           310.4           253.6          305.3
+   clk_cfg   FF      155.6           174.5           154.5          173.0
+   ========  ======  ==============  ==============  =============  =============
+
 Signal-integrity ECO of the second pass
 ---------------------------------------
 
