@@ -391,9 +391,13 @@ and no pin without one (173,992 standard-cell pins), so the stops are not
 access points missing from the database; they arise during the route.
 The step keeps SI_CLK's double spacing on M1 and M2, where the tree's own
 rules drop to the LEF's spacing for the route. Commit a8c4136 lowers
-SI_CLK on M1 and M2 for the rule route too, as the hold step does; its
-first run had not ended when this record was written. Release 1.3's rule
-step, on its own tree, never stopped in DRT-1231.
+SI_CLK on M1 and M2 for the rule route too, as the hold step does. Its
+first run had fewer markers (3,111 after the first pass and 338 after the
+first optimization iteration, against 5,276 and 1,299) and then stopped
+in DRT-1231 on the same pin as before, u_solver.entry_value[19]_reg/D, in
+the second iteration; its second run, with that net opened, had not ended
+when this record was written. Release 1.3's rule step, on its own tree,
+never stopped in DRT-1231.
 
 Not done or not checked
 =======================
