@@ -395,9 +395,12 @@ SI_CLK on M1 and M2 for the rule route too, as the hold step does. Its
 first run had fewer markers (3,111 after the first pass and 338 after the
 first optimization iteration, against 5,276 and 1,299) and then stopped
 in DRT-1231 on the same pin as before, u_solver.entry_value[19]_reg/D, in
-the second iteration; its second run, with that net opened, had not ended
-when this record was written. Release 1.3's rule step, on its own tree,
-never stopped in DRT-1231.
+the second iteration; its second run, with that net opened, stopped in
+DRT-1231 on the same two pins as before (u_solver.merge_rows[1026]_reg/SE
+and set_count[8]_reg/D), and its third run was stopped unfinished. The
+rule's spacing on M1 and M2 therefore does not decide which pins stop the
+route. Release 1.3's rule step, on its own tree, never stopped in
+DRT-1231.
 
 Not done or not checked
 =======================

@@ -62,8 +62,8 @@ release 1.4 has no release database, sign-off or hand-off views yet.
 
 What is open in release 1.4: the signal-integrity ECO's rule route
 (commit a8c4136 drops its rule to the LEF's spacing on M1 and M2 for the
-route, as the other rules are; its first run stopped in DRT-1231 on the
-same pin as before, record 21), the ECO's
+route, as the other rules are; its runs stopped in DRT-1231 on the same
+pins as before, record 21), the ECO's
 database and its figures (hold under the crosstalk bound, the ECO's hold
 buffers, which come on top of the 1,669), the
 15 ps hold margin at factor 1 (two input port paths at 14.76 and 14.97 ps
