@@ -58,17 +58,20 @@ sample_out_valid is low.
 
 The slave takes one transaction at a time. A write needs both AW and W,
 which may arrive in either order, and is answered on B. A read is answered
-on R. When a write and a read are both pending, the write is taken first.
+on R. From the clock in which AWVALID or WVALID is high, no read is taken
+until that write is answered, so a master must not hold back a write's
+second half for a read.
 The ready outputs are low during a cfg reset. Only addr[11:0] is decoded,
 and s_axi_awprot and s_axi_arprot are not present.
 
-Registers in the cfg domain answer within a few clk_cfg cycles. An access
-to a core resource (CMD, the TAP registers, MATRIX_i and COEF_RE_j) crosses
-to the core and back. The solver has priority on the matrix and coefficient
-memories for the whole solve, so a matrix or coefficient access that
-arrives during a solve waits until the solve ends, at most 300 clk_core
-cycles, and is then carried out. A coefficient read that waited returns the
-set that the solve completed.
+A cfg register answers within 2 clk_cfg cycles of the request's last
+handshake (AR, or the later of AW and W). An access to a core resource (CMD,
+the TAP registers, MATRIX_i and COEF_RE_j) crosses to the core and back and
+answers within 6 clk_cfg cycles, plus any wait for a solve. The solver has
+priority on the matrix and coefficient memories for the whole solve, so a
+matrix or coefficient access that arrives during a solve waits until the
+solve ends, at most 300 clk_core cycles, and is then carried out. A
+coefficient read that waited returns the set that the solve completed.
 
 3.1 Responses
 -------------
@@ -97,6 +100,9 @@ starts, before its acknowledge has returned, keeps its effect.
    Access to a core resource during a core reset, or       read, write
    pending when one starts
    ======================================================  ===========
+
+A write counts as pending across a core reset only once both its AW and W
+have been taken.
 
 Writes to CTRL and CONFIG honour each byte strobe. The cfg registers,
 STATUS, UPDATE_COUNT, SET_COUNT and COEF_IM_j included, answer reads with
@@ -153,6 +159,8 @@ zero and are ignored on write.
    =====  ========  ======  ==========================================
 
 CONFIG and CTRL.COMMIT_EN are taken when an update starts (plan, section 7).
+A CTRL or CONFIG write acts on the core from the first clk_core edge after
+its BVALID rises.
 
 4.3 CMD
 -------
@@ -239,9 +247,9 @@ section 8.3. Reads and writes go straight to the SRAM.
 Reading COEF_RE_j latches entry j of the last complete set (plan, section
 8.2), both halves, into the holding register and returns c_j.re. Reading any
 COEF_IM_j returns c.im from the holding register, so software reads COEF_RE_j
-and then COEF_IM_j for a consistent pair. While SET_COUNT is zero the window
-returns zero. Software that reads a whole set compares SET_COUNT before and
-after, and reads again if it moved.
+and then COEF_IM_j for a consistent pair. Until the first set after a core
+reset is complete, the window returns zero. Software that reads a whole
+set compares SET_COUNT before and after, and reads again if it moved.
 
 5. Requests that Meet
 =====================

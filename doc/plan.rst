@@ -217,8 +217,8 @@ engine has taken the start. The later blocks follow without gaps in the
 word index, so block j of the update holds words W0 + 256 j to
 W0 + 256 j + 255. The alignment to 64 words lets a testbench predict W0
 exactly, because the start reaches the engine at most 12 clk_core cycles
-after the write of CMD.START is accepted (the W handshake), and costs at
-most 63 cycles of the update budget.
+after the write of CMD.START is accepted (the later of the AW and W
+handshakes), and costs at most 63 cycles of the update budget.
 
 Blocks go to buffer 0 and buffer 1 in turn, starting with buffer 0 for each
 update. The engine starts reading a full buffer on the clock after its last
@@ -422,7 +422,8 @@ clock each, for the zero write.
 ================
 
 The sweep and tap update must take at most 256 B + 800 clk_core cycles,
-8,992 at 32 bands. The schedule below is derived for N = 4, B = 32 and
+8,992 at 32 bands. An update with averaging a takes at most
+256 B 2^a + 800 cycles. The schedule below is derived for N = 4, B = 32 and
 a = 0, from the START write to the commit. The testbench measures it.
 
 .. table:: Update budget at 32 bands
@@ -529,8 +530,11 @@ internal reset lasts at least four cycles of its clock. The cfg reset ends
 between 3 and 5 cycles after the first edge that samples the pin high. The
 core reset reaches the units through registered copies, which add one
 clk_core cycle at both ends, so it ends between 4 and 6 cycles after that
-edge. Every flip-flop uses its domain's internal reset synchronously. Each
-domain's internal reset reaches the other domain as a timed level.
+edge. The first sample word taken is the one on the clk_core edge after the
+core reset ends, and an AXI request that waits when the cfg reset ends is
+taken on the second clk_cfg edge after it. Every flip-flop uses its
+domain's internal reset synchronously. Each domain's internal reset
+reaches the other domain as a timed level.
 
 The core reset is distributed from one copy for each unit. A copy is a
 flip-flop on clk_core that takes the output of the synchronizer (its second
@@ -595,18 +599,19 @@ one, completes with SLVERR.
 10.4 Receive disable and enable
 -------------------------------
 
-Clearing CTRL.RX_EN stops the FIR. Stage 0 forces valid low from the next
-clock, so sample_out_valid falls within 6 cycles and no word is repeated,
-and the FIR gate closes once the pipeline is empty. The delay line is
+Clearing CTRL.RX_EN stops the FIR. Stage 0 forces valid low from the first
+clk_core edge after the write's BVALID rises, so sample_out_valid falls
+within 6 cycles and no word is repeated, and the FIR gate closes once the
+pipeline is empty. The delay line is
 cleared. The output word index is not reset by a receive disable. It counts
 from 0 after each core reset only (section 4.4). Setting RX_EN again
 restarts the FIR with the same latency.
 
 An update in its capture or integration phase is parked, not abandoned:
 
-#. From the clock in which FIR stage 0 forces valid low, the capture takes
-   no word, and the at most five words still leaving the FIR are not
-   captured.
+#. With D the first edge on which stage 0 forces valid low, words sampled
+   at the input pins up to edge D - 6 are captured, and the at most five
+   sampled on edges D - 5 to D - 1 leave the FIR but are not captured.
    The block whose capture was in progress is discarded. Every block that
    was already completely captured is still integrated and its four
    statistics are written. The engine's clock stays enabled until the last

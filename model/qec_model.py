@@ -433,18 +433,42 @@ def commit_start_word(first_new_word):
     return next_boundary(first_new_word)
 
 
+def disable_words(gaps):
+    """(miss, gap) for each receive disable, in order.
+
+    An entry of gaps is the gap word alone, or the pair (miss, gap). The gap
+    is the first output word after receive is enabled again, whose delay
+    line starts empty. miss is the first output word that the capture
+    misses apart from the gap: the first of the at most five words that
+    leave the FIR after the disable (design specification, section 10.4).
+    With the gap alone, no word leaves the FIR after the disable and miss is
+    the gap.
+    """
+    pairs = [tuple(gap) if isinstance(gap, (tuple, list)) else (gap, gap) for gap in gaps]
+    if any(miss > gap for miss, gap in pairs):
+        raise ValueError("a disable's first missed word follows its gap word")
+    return sorted(pairs, key=lambda pair: pair[1])
+
+
+def clear_words(gaps):
+    """Output words whose delay line starts empty: the gap of each disable."""
+    return [gap for _, gap in disable_words(gaps)]
+
+
 def block_starts(update, gaps=()):
     """First word of every block of an update.
 
-    A gap is the word that follows a receive disable. A block whose capture
-    was in progress at the gap is dropped and captured again from the first
-    64-word boundary at or after the gap, and the later blocks follow it.
+    A block that starts before a disable's gap word and is not complete
+    before the first word that the capture misses at that disable is dropped
+    and captured again from the first 64-word boundary at or after the gap,
+    and the later blocks follow it.
     """
+    disables = disable_words(gaps)
     starts = []
     start = update.start_word
     for _ in range(update_blocks(update)):
-        for gap in sorted(gaps):
-            if start < gap < start + BLOCK_WORDS:
+        for miss, gap in disables:
+            if start < gap and start + BLOCK_WORDS > miss:
                 start = next_boundary(gap)
         starts.append(start)
         start += BLOCK_WORDS
@@ -477,12 +501,12 @@ def run_updates(words, taps, matrices, updates, gaps=()):
 
     The blocks of an update are filtered with the taps in effect at its start,
     which holds when every tap switch lands before the next start word. gaps
-    lists the stream words that follow a receive disable.
+    lists the receive disables, as block_starts takes them.
     """
     x = stream_samples(words)
     results = []
     for update in updates:
-        blocks = gather_blocks(x, taps, block_starts(update, gaps), gaps)
+        blocks = gather_blocks(x, taps, block_starts(update, gaps), clear_words(gaps))
         matrix = matrices[update.matrix] if update.commit_enable else None
         result = run_update(blocks, update, taps, matrix)
         taps = result.taps
