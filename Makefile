@@ -318,7 +318,8 @@ check-floorplan:
 # ============================================================================
 # Landing checks
 # ============================================================================
-# Bench, coverage and mutants on the RTL; the flow through global placement;
+# Bench, coverage and mutants on the RTL; the bench's SET_COUNT wrap run on
+# the RTL (scripts/set_wrap.sh); the flow through global placement;
 # the floorplan and scan targets on the globally placed database; and
 # signoff's early check of constraints and taps on it.
 
@@ -326,10 +327,11 @@ SIGNOFF     = signoff run $(ROOT)/signoff/santolina.toml -j $(NUM_CORES) -D flow
 SIGNOFF_SI  = signoff run $(ROOT)/signoff/santolina_si.toml -j $(NUM_CORES) -D flow=$(patsubst $(ROOT)/%,%,$(WORK))
 SIGNOFF_OUT = $(ROOT)/build/signoff
 
-.PHONY: ci ci-function ci-early
-# The function checks and the flow run side by side, four threads each.
+.PHONY: ci ci-function ci-early set-wrap
+# The function checks and the flow run side by side, four threads each, with
+# the SET_COUNT wrap run of the bench beside them on one thread.
 ci:
-	$(MAKE) -j2 ci-function gpl
+	$(MAKE) -j3 ci-function gpl set-wrap
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RESULTS)/3_3_place_gp.odb"
 	$(MAKE) ci-early
 
@@ -338,6 +340,11 @@ ci-function:
 
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+# The bench's SET_COUNT wrap run on the RTL, about 42 million clk_core
+# cycles, which the signoff bench's time budget leaves out
+set-wrap:
+	$(ROOT)/scripts/set_wrap.sh
 
 # ============================================================================
 # Sign-off
@@ -442,6 +449,7 @@ signoff-own:
 	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(SI_RESULTS)/6_final.v \
 	    --chains $(REPORTS)/3_scan_chains.rpt --work $(ROOT)/build/checks/scan_flush)
 	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(SI_RESULTS)/6_final.v)
+	$(call run_check,SET_COUNT wrap run,$(ROOT)/scripts/set_wrap.sh > $(SIGNOFF_OUT)/set_wrap.log 2>&1)
 	$(call run_check,Vt mix,python3 $(ROOT)/scripts/vt_mix.py $(SI_RESULTS)/6_final.odb)
 	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(SI_RESULTS)/6_final.odb \
 	    CLOCK_TREE_SPEF=$(SI_RESULTS)/6_final.spef CLOCK_TREE_MAX_SKEW=$(SKEW_MAX_PS) \

@@ -44,6 +44,7 @@ module qec_regs
   input  logic                       solve_start,
   input  logic                       solve_active,
   input  logic [15:0]                set_count,
+  input  logic                       set_valid,
   input  logic [15:0]                update_count,
 
   // Taps
@@ -185,6 +186,7 @@ module qec_regs
   logic [31:0]         status_word;
   logic [15:0]         update_count_read;
   logic [15:0]         set_count_read;
+  logic                set_valid_read;
 
   // Address decode
   assign write_ready    = write_address_valid && write_data_valid;
@@ -237,7 +239,8 @@ module qec_regs
   // before that edge would show CORE_RESET beside the earlier values.
   assign update_count_read = core_reset ? 16'd0 : update_count;
   assign set_count_read    = core_reset ? 16'd0 : set_count;
-  assign status_word       = {28'd0, (set_count_read != 16'd0), core_reset, solve_active && !core_reset,
+  assign set_valid_read    = set_valid && !core_reset;
+  assign status_word       = {28'd0, set_valid_read, core_reset, solve_active && !core_reset,
                               update_active && !core_reset};
 
   // Local read data
@@ -261,7 +264,7 @@ module qec_regs
     if (is_set_count) begin
       local_rdata = {16'd0, set_count_read};
     end
-    if (is_coef_im && (set_count_read != 16'd0)) begin
+    if (is_coef_im && set_valid_read) begin
       local_rdata = coef_im_hold;
     end
   end
@@ -495,7 +498,7 @@ module qec_regs
   assign memory_target     = (transfer_target == TARGET_MATRIX) || (transfer_target == TARGET_COEF);
   assign memory_go         = solver_idle && (((core_state == CORE_IDLE) && transfer_pending && memory_target)
                                              || (core_state == CORE_MEMORY_WAIT));
-  assign coefficient_empty = (transfer_target == TARGET_COEF) && (set_count == 16'd0);
+  assign coefficient_empty = (transfer_target == TARGET_COEF) && !set_valid;
 
   // Active tap readback
   always_comb begin

@@ -18,6 +18,7 @@ module qec_solver
   input  logic                       update_commit,
   output logic                       solve_active,
   output logic [15:0]                set_count,
+  output logic                       set_valid,
   output logic [15:0]                update_count,
 
   // Statistics
@@ -558,14 +559,19 @@ module qec_solver
     end
   end
 
+  // set_valid: a set has completed since the core reset. It is set with
+  // the first count and cleared only by the reset, so it stays high when
+  // the 16-bit count wraps to zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       set_count         <= '0;
+      set_valid         <= 1'b0;
       coefficients_done <= 1'b0;
     end else if (solve_start) begin
       coefficients_done <= 1'b0;
     end else if (write_last) begin
       set_count         <= set_count + 16'd1;
+      set_valid         <= 1'b1;
       coefficients_done <= 1'b1;
     end
   end

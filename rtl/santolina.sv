@@ -126,6 +126,7 @@ module santolina
   logic [63:0]             stats_data;
   logic                    solve_active;
   logic [15:0]             set_count;
+  logic                    set_valid;
   logic [15:0]             update_count;
 
   // Register access to the memories
@@ -226,6 +227,7 @@ module santolina
     .solve_start        (solve_start),
     .solve_active       (solve_active),
     .set_count          (set_count),
+    .set_valid          (set_valid),
     .update_count       (update_count),
     .active_taps        (active_taps),
     .solver_tap_write   (solver_tap_write),
@@ -363,6 +365,7 @@ module santolina
     .tap_commit         (solver_tap_commit),
     .solve_active       (solve_active),
     .set_count          (set_count),
+    .set_valid          (set_valid),
     .update_count       (update_count),
     .memory_request     (memory_request),
     .memory_write       (memory_write),

@@ -3250,6 +3250,83 @@ module santolina_tb;
       bench_finish();
     endtask
 
+    // ==========================================================================
+    // SET_COUNT wrap
+    // ==========================================================================
+
+    // Loop updates at one band and no averaging run back to back on random
+    // traffic until the 16-bit SET_COUNT wraps to zero. In the update after
+    // the wrap, STATUS must keep SET_VALID and the coefficient window must
+    // keep returning the last complete set: entry 0 is compared with the
+    // value read before in the same set, and must not be zero, since the
+    // matrix and traffic are random (interface specification, sections 4.4
+    // and 4.7). The run takes about 42 million clk_core cycles, so it is not
+    // among the signoff bench's runs; scripts/set_wrap.sh runs it.
+    task test_set_wrap();
+      localparam int WRAP_FROM = 65530;
+      logic [31:0] status, re_part, im_part, re_last, im_last;
+      int          updates, sets, sets_after, set_last, rounds, after_wrap;
+      bit          wrapped, have_last;
+
+      watchdog_limit = 64'd60_000_000;
+      bench_init();
+      load_matrix_bands(32, 1'b0);
+      stream_density = 100;
+      stream_mode    = STREAM_RANDOM;
+      reg_write(CONFIG_ADDR, config_value(0, 0, 15));
+      rx_set(1'b1, LOOP);
+
+      // Up to the last updates before the wrap: polled every 20,000 cycles
+      // (about 30 updates) up to update 65,000, then every 100 cycles
+      forever begin
+        read_count(UPDATE_COUNT_ADDR, updates);
+        if (updates >= WRAP_FROM) break;
+        core_wait(updates < 65000 ? 20000 : 100);
+      end
+      read_count(SET_COUNT_ADDR, sets);
+      $display("santolina_tb: UPDATE_COUNT %0d, SET_COUNT %0d at cycle %0d", updates, sets, cycle);
+      if (sets < WRAP_FROM - 1) fail($sformatf("SET_COUNT %0d at UPDATE_COUNT %0d", sets, updates));
+
+      // Rounds of UPDATE_COUNT, SET_COUNT, STATUS, COEF_RE_0 and COEF_IM_0,
+      // 20 clk_core cycles apart, until UPDATE_COUNT has wrapped and reads 3
+      wrapped    = 1'b0;
+      have_last  = 1'b0;
+      set_last   = -1;
+      rounds     = 0;
+      after_wrap = 0;
+      forever begin
+        read_count(UPDATE_COUNT_ADDR, updates);
+        read_count(SET_COUNT_ADDR, sets);
+        read_status(status);
+        reg_read(COEF_ADDR, re_part);
+        reg_read(COEF_ADDR + 12'h4, im_part);
+        read_count(SET_COUNT_ADDR, sets_after);
+        rounds++;
+        if (updates < WRAP_FROM) wrapped = 1'b1;
+        if (wrapped && sets == 0) after_wrap++;
+        if ((status & STATUS_SET_VALID) == '0)
+          fail($sformatf("STATUS 0x%08h without SET_VALID at UPDATE_COUNT %0d, SET_COUNT %0d",
+                         status, updates, sets));
+        if (sets == sets_after) begin
+          if ({im_part, re_part} == '0)
+            fail($sformatf("COEF_RE_0 and COEF_IM_0 read zero at SET_COUNT %0d", sets));
+          if (have_last && sets == set_last && {im_part, re_part} !== {im_last, re_last})
+            fail($sformatf("coefficient 0 reads 0x%08h_%08h, 0x%08h_%08h before in set %0d",
+                           im_part, re_part, im_last, re_last, sets));
+          have_last = 1'b1;
+          set_last  = sets;
+          re_last   = re_part;
+          im_last   = im_part;
+        end
+        if (wrapped && updates >= 3) break;
+        if (rounds > 20000) abort("UPDATE_COUNT does not wrap");
+        core_wait(20);
+      end
+      $display("santolina_tb: %0d rounds around the wrap, %0d of them with SET_COUNT 0", rounds, after_wrap);
+      if (after_wrap == 0) fail("no round read SET_COUNT 0 after the wrap, so the check proves nothing");
+      bench_finish();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3292,6 +3369,9 @@ module santolina_tb;
         runs.test_axi_errors();
         runs.test_start_timing();
       end
+      // About 42 million cycles: run by scripts/set_wrap.sh, not by the
+      // signoff bench
+      "set_wrap":   runs.test_set_wrap();
       default:      abort($sformatf("unknown test %s", test_name));
     endcase
   end
