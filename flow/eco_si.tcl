@@ -6,9 +6,10 @@
 #
 #   route  Clock nets on an SRAM clock pin, and clock nets whose
 #          coupling to data nets exceeds ECO_SI_COUPLING_FF, take the rule
-#          SI_CLK (double spacing) and are routed again
-#          under it; the router moves the data wires beside them as it
-#          needs. No cell changes. Writes 7_1_si_route.odb and its SPEF.
+#          SI_CLK (double spacing) and are routed again under it, with the
+#          data nets that couple to them in the flow's extraction, which the
+#          router moves as it needs. No cell changes. Writes
+#          7_1_si_route.odb and its SPEF.
 #   hold   FF alone, with the coupling grounded at 2 on late paths and 0 on
 #          early ones (the window of scripts/coupling_bound.tcl): hold
 #          buffers where the data path is short of the window's margin,
@@ -118,14 +119,15 @@ proc sram_clock_nets {clocks} {
 }
 
 # Coupling of the clock nets (flow/spef_coupling.py): name -> {ground total
-# to_clock aggressors}
+# to_clock aggressors}, with every aggressor outside the clock nets listed,
+# largest first, as name:fF
 proc clock_coupling {spef nets} {
     set list_file $::env(RESULTS_DIR)/7_si_clock_nets.txt
     set table_file $::env(RESULTS_DIR)/7_si_clock_coupling.tsv
     set stream [open $list_file w]
     puts $stream [join $nets \n]
     close $stream
-    exec python3 [file join $::flow_dir spef_coupling.py] $spef $list_file $table_file --top 3 \
+    exec python3 [file join $::flow_dir spef_coupling.py] $spef $list_file $table_file --top 1000000 \
         >@ stdout 2>@ stderr
     set table {}
     set stream [open $table_file]

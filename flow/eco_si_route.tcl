@@ -52,6 +52,36 @@ if {$step eq "route"} {
     }
     lap "rule on [llength $chosen] nets"
 
+    # The data nets that couple to a ruled net in the flow's extraction are
+    # opened too, and routed from their guides with the ruled nets. The
+    # router's search and repair moves them to make room for the double
+    # spacing; a net that it rips up without this step having opened it
+    # has no access point on its pins in the router's session, and the
+    # route then stops in DRT-1231 (release 1.4's rule route stopped so on
+    # flip-flop D and SE pins in every run, and the flow's ECO stage saw
+    # the same on untouched nets; runs, record 21).
+    set by_name {}
+    foreach net [$block getNets] {
+        dict set by_name [string map {"\\" ""} [$net getName]] $net
+    }
+    set neighbours {}
+    foreach item $chosen {
+        foreach entry [split [lindex $item 5] ","] {
+            if {$entry eq ""} continue
+            set name [string range $entry 0 [expr {[string last ":" $entry] - 1}]]
+            if {![dict exists $by_name $name]} {
+                error "eco_si: net $name of the coupling table is not in the database"
+            }
+            set net [dict get $by_name $name]
+            if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+            dict set neighbours [$net getName] $net
+        }
+    }
+    dict for {name net} $neighbours {
+        open_net $net
+    }
+    lap "[dict size $neighbours] coupled data nets opened"
+
     # Pins that an earlier run of this step found without an access point
     # (DRT-1231): their nets are opened too, so that this route, in a fresh
     # session, takes them from the start. The router stops at such a pin
@@ -123,13 +153,15 @@ if {$step eq "route"} {
         coupling threshold to data nets: $threshold fF"
     puts $report "  nets given the rule and routed again: [llength $chosen]; chosen but kept, since they have\
         the tree's double-spacing rule already: [llength $kept]; router markers after the route: $markers"
+    puts $report "  data nets that couple to a ruled net, opened and routed with them: [dict size $neighbours]"
     puts $report "  pins without access point in earlier runs of the step, their nets opened: [llength $no_access]\
         ([join $no_access {, }]); nets opened for them: $opened_for_access"
     puts $report ""
     puts $report [format "  %-40s %-12s %8s %8s  %-30s %s" net "old rule" "to data" ground reason "largest aggressors (fF)"]
     foreach item [concat [lsort -real -decreasing -index 2 $chosen] [lsort -real -decreasing -index 2 $kept]] {
         lassign $item net old to_data ground reason aggressors
-        puts $report [format "  %-40s %-12s %8.2f %8.2f  %-30s %s" $net $old $to_data $ground $reason $aggressors]
+        puts $report [format "  %-40s %-12s %8.2f %8.2f  %-30s %s" $net $old $to_data $ground $reason \
+            [join [lrange [split $aggressors ","] 0 2] ","]]
     }
     puts $report ""
     puts $report "Runtime (s from the start of the step)"
