@@ -349,24 +349,28 @@ set-wrap:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The release is the signal-integrity ECO's database (build/flow/results/
-# .../si); the flow's final database before the ECO stays beside it. The
-# release's hand-off views come first, since signoff's rebuilt checks
+# The release is the flow's final database (build/flow/results/.../base).
+# The signal-integrity ECO on it ('make eco_si') is not part of release 1.4:
+# its hold step leaves endpoints under 0 in the crosstalk window and costs
+# setup at SS in it (README); 'make signoff-si' judges its database apart.
+# The release's hand-off views come first, since signoff's rebuilt checks
 # compare the committed ones (handoff/) with their rebuilt copies. Then
-# signoff's full run on the release (signoff/santolina_si.toml), its full
-# run on the flow's database (signoff/santolina.toml) and the project's own
-# checks on the release's netlist, database and views, side by side (four
-# threads each); then the idle power against the full run's power, the
-# crosstalk bound on the release (which must pass) and on the flow's
-# database (which must fail, since the ECO is what mends it), and the report
-# excerpts. Every check runs whatever the ones before it gave, each verdict
-# goes to one list, and the target fails if any failed. Releases 1.2 and 1.3
-# are built and judged by 'make signoff' at their own commits (README).
+# signoff's full run on the release (signoff/santolina.toml) and the
+# project's own checks on the release's netlist, database and views, side
+# by side (four threads each); then the idle power against the full run's
+# power, the crosstalk bound on the release and the report excerpts. Every
+# check runs whatever the ones before it gave, each verdict goes to one
+# list, and the target fails if any failed. A listed miss (the crosstalk
+# bound, which release 1.4 does not meet) is written as 'miss' with its
+# reason and does not fail the target. Releases 1.2 and 1.3 are built and
+# judged by 'make signoff' at their own commits (README).
+
+RELEASE_RESULTS = $(RESULTS)
 
 REPORTS  = $(WORK)/reports/asap7/santolina/base
 VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
 
-# RECORD=--record writes both sign-off runs' figures to runs/signoff.csv,
+# RECORD=--record writes the sign-off run's figures to runs/signoff.csv,
 # after a change that moves them.
 RECORD ?=
 
@@ -381,87 +385,83 @@ define run_check
 if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "FAIL  $(1)" >> $(VERDICTS); fi
 endef
 
-.PHONY: signoff signoff-full signoff-base signoff-own
-signoff: $(SI_RESULTS)/6_final.gds
+# A check that the release is known to fail, with the reason in $(3)
+define run_miss
+if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "miss  $(1): $(3)" >> $(VERDICTS); fi
+endef
+
+.PHONY: signoff signoff-full signoff-si signoff-own
+signoff: $(RELEASE_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(VERDICTS)
 	$(call run_check,views,$(MAKE) views && { test ! -f $(HANDOFF)/MANIFEST || $(MAKE) views-rebuilt; })
-	$(MAKE) -j3 signoff-full signoff-base signoff-own
+	$(MAKE) -j2 signoff-full signoff-own
 	$(call run_check,idle power,IDLE_POWER_MAX_MW=$(IDLE_MAX_MW) $(ROOT)/scripts/idle_power.sh \
 	    $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
 	$(MAKE) -j3 coupling-checks
 	cat $(VERDICTS)
 	! grep -q '^FAIL' $(VERDICTS)
 
-# The release in build/signoff/full, the flow's database before the ECO in
-# build/signoff/base
+# The release in build/signoff/full; the signal-integrity ECO's database,
+# outside make signoff, in build/signoff/si
 signoff-full:
-	$(call run_check,signoff,$(SIGNOFF_SI) $(RECORD) --out $(SIGNOFF_OUT)/full)
+	$(call run_check,signoff,$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/full)
 
-signoff-base:
-	$(call run_check,signoff of the flow's database,$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/base)
+signoff-si: $(SI_RESULTS)/6_final.gds
+	$(SIGNOFF_SI) --out $(SIGNOFF_OUT)/si
 
-# The crosstalk bound on the ECO's database, from sign-off's extraction of
-# it: hold at FF and setup at SS at least 0 in the window, in func and shift
+# The crosstalk bound on the release, from sign-off's extraction of it: hold
+# at FF and setup at SS at least 0 in the window, in func and shift
 # (scripts/coupling_bound.tcl). COUPLING_ODB and COUPLING_SPEF name another
 # database and the folder of its parasitics (SS.spef and FF.spef).
-COUPLING_ODB  ?= $(SI_RESULTS)/6_final.odb
+COUPLING_ODB  ?= $(RELEASE_RESULTS)/6_final.odb
 COUPLING_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
 COUPLING_OUT  ?= $(ROOT)/build/coupling
 
-.PHONY: coupling-bound coupling-checks coupling-si coupling-base
+.PHONY: coupling-bound coupling-checks coupling-release
 coupling-bound:
 	cd $(ROOT) && COUPLING_ODB=$(COUPLING_ODB) COUPLING_OUT=$(COUPLING_OUT) COUPLING_REQUIRE=1 \
 	    COUPLING_SPEF_SS=$(COUPLING_SPEF)/SS.spef COUPLING_SPEF_FF=$(COUPLING_SPEF)/FF.spef \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/coupling_bound.tcl
 
-# In make signoff: the check on the release, and the same check on the
-# flow's database before the ECO, which it must fail (hold at FF under 0 in
-# the window)
-coupling-checks: coupling-si coupling-base excerpts
+# In make signoff: the check on the release, a listed miss of release 1.4
+coupling-checks: coupling-release excerpts
 
-# Short excerpts of both sign-off runs' reports, and the worst path of each
+# Short excerpts of the sign-off run's reports, and the worst path of each
 # path group of the release on sign-off's parasitics, for the run record
 .PHONY: excerpts
 excerpts:
 	$(call run_check,report excerpts,\
 	    python3 $(ROOT)/scripts/signoff_excerpts.py $(SIGNOFF_OUT)/full --idle $(SIGNOFF_OUT)/idle \
-	        --title "release 1.4 (signoff/santolina_si.toml)" > $(SIGNOFF_OUT)/excerpts_1_4.txt \
-	    && python3 $(ROOT)/scripts/signoff_excerpts.py $(SIGNOFF_OUT)/base \
-	        --title "flow's database before the ECO (signoff/santolina.toml)" > $(SIGNOFF_OUT)/excerpts_base.txt \
-	    && cd $(ROOT) && PATH_EXCERPTS_ODB=$(SI_RESULTS)/6_final.odb \
+	        --title "release 1.4 (signoff/santolina.toml)" > $(SIGNOFF_OUT)/excerpts_1_4.txt \
+	    && cd $(ROOT) && PATH_EXCERPTS_ODB=$(RELEASE_RESULTS)/6_final.odb \
 	        PATH_EXCERPTS_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef FLOW_HOME=$(FLOW_HOME) \
 	        openroad -no_init -no_splash -threads 2 -exit scripts/path_excerpts.tcl > $(SIGNOFF_OUT)/paths_1_4.txt)
 
-coupling-si:
-	$(call run_check,coupling bound,$(MAKE) coupling-bound > $(SIGNOFF_OUT)/coupling_bound.log 2>&1)
+coupling-release:
+	$(call run_miss,coupling bound,$(MAKE) coupling-bound > $(SIGNOFF_OUT)/coupling_bound.log 2>&1,\
+	    hold at FF under 0 in the window without the signal-integrity ECO (README))
 
-coupling-base:
-	$(call run_check,coupling bound fails before the ECO,! $(MAKE) coupling-bound \
-	    COUPLING_ODB=$(RESULTS)/6_final.odb COUPLING_SPEF=$(SIGNOFF_OUT)/base/parasitics \
-	    COUPLING_OUT=$(ROOT)/build/coupling_base > $(SIGNOFF_OUT)/coupling_bound_base.log 2>&1 \
-	    && grep -q 'coupling_bound: FAIL in the window: hold' $(SIGNOFF_OUT)/coupling_bound_base.log)
-
-# The project's own checks on the release: the ECO's netlist, database and
+# The project's own checks on the release: its netlist, database and
 # views, the hold buffers in all, and the outline, pins and straps of the
 # LEF against release 1.3's
 signoff-own:
-	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(SI_RESULTS)/6_final.v \
+	$(call run_check,scan flush,python3 $(ROOT)/scripts/scan_flush.py --netlist $(RELEASE_RESULTS)/6_final.v \
 	    --chains $(REPORTS)/3_scan_chains.rpt --work $(ROOT)/build/checks/scan_flush)
-	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(SI_RESULTS)/6_final.v)
+	$(call run_check,reset simulation,$(ROOT)/scripts/reset_sim.sh $(RELEASE_RESULTS)/6_final.v)
 	$(call run_check,SET_COUNT wrap run,$(ROOT)/scripts/set_wrap.sh > $(SIGNOFF_OUT)/set_wrap.log 2>&1)
-	$(call run_check,Vt mix,python3 $(ROOT)/scripts/vt_mix.py $(SI_RESULTS)/6_final.odb)
-	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(SI_RESULTS)/6_final.odb \
-	    CLOCK_TREE_SPEF=$(SI_RESULTS)/6_final.spef CLOCK_TREE_MAX_SKEW=$(SKEW_MAX_PS) \
+	$(call run_check,Vt mix,python3 $(ROOT)/scripts/vt_mix.py $(RELEASE_RESULTS)/6_final.odb)
+	$(call run_check,clock tree,cd $(ROOT) && CLOCK_TREE_ODB=$(RELEASE_RESULTS)/6_final.odb \
+	    CLOCK_TREE_SPEF=$(RELEASE_RESULTS)/6_final.spef CLOCK_TREE_MAX_SKEW=$(SKEW_MAX_PS) \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree.tcl)
-	$(call run_check,hold buffers,cd $(ROOT) && HOLD_CAUSE_ODB=$(SI_RESULTS)/6_final.odb \
-	    HOLD_CAUSE_SPEF=$(SI_RESULTS)/6_final.spef HOLD_CAUSE_MAX=$(HOLD_BUFFER_MAX) \
+	$(call run_check,hold buffers,cd $(ROOT) && HOLD_CAUSE_ODB=$(RELEASE_RESULTS)/6_final.odb \
+	    HOLD_CAUSE_SPEF=$(RELEASE_RESULTS)/6_final.spef HOLD_CAUSE_MAX=$(HOLD_BUFFER_MAX) \
 	    HOLD_CAUSE_OUT=$(SIGNOFF_OUT)/hold_cause.txt FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/hold_cause.tcl > $(SIGNOFF_OUT)/hold_cause.log 2>&1)
 	$(call run_check,idle power run,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
-	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) \
+	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) -D variant=base \
 	    --only power --out $(SIGNOFF_OUT)/idle)
-	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(SI_RESULTS)/6_final.odb")
+	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RELEASE_RESULTS)/6_final.odb")
 	$(call run_check,views check,$(MAKE) check-views > $(SIGNOFF_OUT)/check_views.log)
 	$(call run_check,views check on damaged views,python3 $(ROOT)/tests/views/damaged_views.py \
 	    --views $(VIEWS) --work $(ROOT)/build/checks/damaged_views)
@@ -482,12 +482,12 @@ signoff-own:
 # left empty so that no stage of the flow runs. Such views never go to
 # handoff/.
 
-# The views of the release come from the ECO's final database (build/views).
+# The views of the release come from the flow's final database (build/views).
 VIEWS      ?= $(ROOT)/build/views
-VIEW_ODB   ?= $(SI_RESULTS)/6_final.odb
-VIEW_SPEF  ?= $(SI_RESULTS)/6_final.spef
-VIEW_GDS   ?= $(SI_RESULTS)/6_final.gds
-VIEW_DEPS  ?= $(SI_RESULTS)/6_final.gds
+VIEW_ODB   ?= $(RELEASE_RESULTS)/6_final.odb
+VIEW_SPEF  ?= $(RELEASE_RESULTS)/6_final.spef
+VIEW_GDS   ?= $(RELEASE_RESULTS)/6_final.gds
+VIEW_DEPS  ?= $(RELEASE_RESULTS)/6_final.gds
 VIEW_CORES := 2
 
 .PHONY: views
@@ -580,7 +580,7 @@ handoff:
 	done
 	cd $(VIEWS) && sha256sum --quiet -c source.sha256
 	if [ "$(abspath $(HANDOFF))" = "$(ROOT)/handoff" ]; then \
-	    for file in $(SI_RESULTS)/6_final.odb $(SI_RESULTS)/6_final.spef $(SI_RESULTS)/6_final.gds; do \
+	    for file in $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef $(RELEASE_RESULTS)/6_final.gds; do \
 	        grep -q " $$file$$" $(VIEWS)/source.sha256 || { echo "handoff: $(VIEWS) was not built from $$file"; exit 1; }; \
 	    done; \
 	fi

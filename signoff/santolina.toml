@@ -1,12 +1,13 @@
 # ============================================================================
-# santolina.toml : sign-off configuration of the flow's final database
+# santolina.toml : sign-off configuration of the released macro
 # ============================================================================
 
 include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
-# The final database of the stages up to `make final`, on which the
-# signal-integrity ECO of the release (signoff/santolina_si.toml) starts.
-# CI's function and early checks use this configuration too.
+# The release is the final database of the stages up to `make final`. The
+# signal-integrity ECO on it (`make eco_si`, signoff/santolina_si.toml) is
+# not part of the release (README). CI's function and early checks use this
+# configuration too.
 [files]
 synth = "$flow/results/asap7/santolina/base/1_2_yosys.v"
 odb   = "$flow/results/asap7/santolina/base/6_final.odb"
@@ -18,3 +19,54 @@ gds   = "$flow/results/asap7/santolina/base/6_final.gds"
 workload = "test=workload"
 from_ns  = "traffic_start_ns"
 to_ns    = "idle_start_ns"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.4, against release 1.3 (plan, sections 14 and 15)
+# ----------------------------------------------------------------------------
+
+# Standard-cell power at TT on the workload at most 95% of release 1.3's
+# 16.388 mW
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 15.57
+
+# Clock network power no higher than release 1.3's 5.849 mW
+[[goal]]
+figure = "clock_power_mw"
+max    = 5.849
+
+# Cells: release 1.3's 52,386 less the 2,283 hold buffers that the target of
+# at most 2,250 removes from its 4,533 (scripts/hold_cause.tcl counts the
+# hold buffers themselves in make signoff)
+[[goal]]
+figure = "placed_cells"
+max    = 50103
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the release
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/santolina.lef"
+built     = "build/views/rebuilt/santolina.lef"
+
+[[rebuilt]]
+committed = "handoff/santolina_ss.lib"
+built     = "build/views/rebuilt/santolina_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/santolina_ff.lib"
+built     = "build/views/rebuilt/santolina_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/santolina_func.sdc"
+built     = "build/views/rebuilt/santolina_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/santolina_shift.sdc"
+built     = "build/views/rebuilt/santolina_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built     = "build/views/rebuilt/MANIFEST"

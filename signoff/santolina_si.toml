@@ -1,10 +1,11 @@
 # ============================================================================
-# santolina_si.toml : sign-off configuration of the released macro
+# santolina_si.toml : sign-off configuration of the signal-integrity ECO
 # ============================================================================
 # The same locked limits and shared settings as signoff/santolina.toml, with
 # the signal-integrity ECO's database (`make eco_si`, the flow's variant si),
-# the [frozen] check against the flow's final database, and the goals of
-# release 1.4.
+# the [frozen] check against the flow's final database and the ECO's goals.
+# The ECO is not part of release 1.4 (README); `make signoff-si` runs this
+# configuration on its database.
 
 include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
@@ -39,67 +40,17 @@ reason = "the release is an ECO on the flow's final database: clock nets routed 
 # ----------------------------------------------------------------------------
 
 # Hold buffers on the data paths of the endpoints under 0 in the window of
-# the flow's final database, at most two for each of release 1.4's 122
-# (scripts/coupling_bound.tcl on the flow's extraction, runs, record 21),
+# the flow's final database, at most two for each of its 118
+# (scripts/coupling_bound.tcl on the flow's extraction, runs, record 22),
 # the rule that release 1.3's ECO was held to with release 1.2's 87.
 [[goal]]
 figure = "cells_added"
-max    = 244
+max    = 236
 
-# Nets routed again, release 1.3's bound kept: the clock nets that take the
-# rule, the nets that couple to them (the router may move any of them), and
-# the two nets of each buffer. Release 1.3's ECO routed 366 again.
+# Nets routed again: the 95 clock nets that take the rule and the 6,671
+# data nets that couple to them in the flow's extraction, which the rule
+# step opens and routes with them (runs, record 22), and the two nets of
+# each buffer of the goal above
 [[goal]]
 figure = "nets_rerouted"
-max    = 2343
-
-# ----------------------------------------------------------------------------
-# Goals of release 1.4, against release 1.3 (plan, sections 14 and 15)
-# ----------------------------------------------------------------------------
-
-# Standard-cell power at TT on the workload at most 95% of release 1.3's
-# 16.388 mW
-[[goal]]
-figure = "standard_cell_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 15.57
-
-# Clock network power no higher than release 1.3's 5.849 mW
-[[goal]]
-figure = "clock_power_mw"
-max    = 5.849
-
-# Cells: release 1.3's 52,386 less the 2,283 hold buffers that the target of
-# at most 2,250 removes from its 4,533 (scripts/hold_cause.tcl counts the
-# hold buffers themselves in make signoff)
-[[goal]]
-figure = "placed_cells"
-max    = 50103
-
-# ----------------------------------------------------------------------------
-# Hand-off views of the release, from the ECO's database
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "handoff/santolina.lef"
-built     = "build/views/rebuilt/santolina.lef"
-
-[[rebuilt]]
-committed = "handoff/santolina_ss.lib"
-built     = "build/views/rebuilt/santolina_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/santolina_ff.lib"
-built     = "build/views/rebuilt/santolina_ff.lib"
-
-[[rebuilt]]
-committed = "handoff/santolina_func.sdc"
-built     = "build/views/rebuilt/santolina_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/santolina_shift.sdc"
-built     = "build/views/rebuilt/santolina_shift.sdc"
-
-[[rebuilt]]
-committed = "handoff/MANIFEST"
-built     = "build/views/rebuilt/MANIFEST"
+max    = 7238
