@@ -1,6 +1,6 @@
 # santolina.lef : hand-off view of santolina
 # Generator : make views (flow/views.tcl)
-# Commit    : e0128e7bca316a92789ceb46074f04bd8540e779
+# Commit    : 8fa62ad7608b50e649b2f752d5c2df01a6804585
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
