@@ -1267,4 +1267,12 @@ same ECO on it. The nets that take the rule and the paths that the window
 leaves short are found from the coupling of the routed wires, which exists
 only after routing, so the ECO runs after the flow rather than in it. Its
 goals and the [frozen] check hold it to the same kind of change on release
-1.4's final database as on release 1.2's.
+1.4's final database as on release 1.2's. The rule step routes the data
+nets that couple to each ruled clock net with it, since the router moves
+them and a net that it rips up unopened stops it in DRT-1231.
+
+On release 1.4's database the hold step leaves endpoints under 0 in the
+window after its route and costs setup at SS in the window on a clk_cfg to
+clk_core path, so the ECO stops at its setup check, and release 1.4 is the
+flow's final database without the ECO: hold at FF in the window is
+-20.2 ps at 118 endpoints (runs, record 22).

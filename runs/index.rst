@@ -89,4 +89,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         second pass (work            database;                           FF             markers  ECO: 45 cells added, 526
         in progress)                 signoff PASS                                                swaps; 1,669 hold buffers,
                                      on it                                                       3.68 mW clock, 14.15 mW
+   22   SET_VALID mend;     09f5c82  sign-off      +146.8      0         +15.0 ps at    0        signoff PASS; 1,551 hold
+        release 1.4, flow                                                FF; -20.2 ps   router   buffers, 3.68 mW clock,
+        database without                                                 in the window  markers  14.34 mW cells, skew 83.9;
+        the SI ECO                                                       (missed)                SI ECO stops at its check
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

@@ -5,19 +5,20 @@ santolina,bench_latency_cycles,6
 santolina,bench_samples_per_cycle,2
 santolina,bench_traffic_start_ns,2827.5
 santolina,bench_update_cycles,8815
-santolina,cell_area_um2,7532.07
+santolina,cell_area_um2,7564.38
 santolina,core_area_um2,18960.1
 santolina,die_area_um2,20193.2
 santolina,excepted_endpoints,8
 santolina,exceptions,5
-santolina,hold_slack_ns,0.01476
+santolina,hold_slack_ns,0.015002
 santolina,max_delays_ns,0.5
 santolina,period_ns,1
-santolina,power_mw,26.9393
-santolina,setup_slack_ns,0.139667
-santolina,synth_cells,48209
-santolina,timed_endpoints,26814
-santolina,wire_length_um,260270
+santolina,power_mw,27.1341
+santolina,setup_slack_ns,0.146814
+santolina,standard_cell_power_mw,14.3426
+santolina,synth_cells,48638
+santolina,timed_endpoints,26818
+santolina,wire_length_um,260094
 santolina_si,bench_idle_end_ns,16917.2
 santolina_si,bench_idle_start_ns,13917.2
 santolina_si,bench_latency_cycles,6
