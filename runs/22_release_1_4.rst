@@ -195,13 +195,19 @@ excerpts are in ``22_signoff_1_4.txt``, the worst paths in
 ``22_paths_1_4.txt`` and the bound in ``22_coupling_1_4.txt``; the layout
 is ``22_final.png``.
 
+At commit 6a5bc7a, which adds only this record, the figures and the
+documents, ``signoff run signoff/santolina.toml --release`` with an output
+folder of its own on the same build ended SIGNOFF PASS, 30 passed, nothing
+open, in 15 min. ``.ci/run`` on a clean clone of 6a5bc7a with an empty HOME
+passed in 6 min 42 s.
+
 Not done or not checked
 =======================
 
 Not met: the crosstalk bound (above), which release 1.3 met with its ECO.
 Not run: the signal-integrity ECO past its setup check, so no ECO
 database, and its mend (above); the one-go ``make signoff`` on a clean
-clone and ``signoff run --release``; a DRC draw with another --seed. The
+clone; a DRC draw with another --seed. The
 design review of the SET_VALID mend is this record and the bench run; no
 other review was made. The wrap run covers coefficient 0 only; the
 other 31 entries take the same flag in the RTL.

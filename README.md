@@ -26,7 +26,7 @@ pins on the south edge.*
 
 ## Status
 
-**Release 1.4 is commit RELEASE_COMMIT: release 1.3's RTL with SET_VALID
+**Release 1.4 is commit 6a5bc7a: release 1.3's RTL with SET_VALID
 mended, laid out again by release 1.4's flow, and signed off (SIGNOFF
 PASS). It does not meet the crosstalk bound that release 1.3 met, because
 it ships without the signal-integrity ECO (below).**
@@ -50,7 +50,10 @@ extracted wires by slower Vt variants before any buffer (plan, sections
 The figures below come from run 22: `make signoff RECORD=--record` at
 commit 09f5c82 in a build folder of this machine (not a clean clone),
 whose flow stages ran from synthesis on the RTL of commit 39f93eb (record
-22).
+22). At commit 6a5bc7a, which adds only the record, the figures and the
+documents, `signoff run signoff/santolina.toml --release` with an output
+folder of its own on the same build ended SIGNOFF PASS, 30 passed, nothing
+open (15 min).
 
 | Target | Limit | Release 1.4 (run 22) | Source | Release 1.3 (run 18) |
 |---|---|---|---|---|
@@ -92,7 +95,8 @@ endpoints at -19.5 ps in the window after its route and put two buffers
 on a clk_cfg to clk_core path whose setup at SS in the window fell to
 -38.7 ps, so the step's setup check stopped it (record 22). The one-go
 `make signoff` on a clean clone and `signoff run --release` were not run
-for release 1.4.
+for release 1.4; `--release` was run on this machine's build folder
+(above).
 
 **Release 1.3 is commit ccca1fc: the signal-integrity ECO on release
 1.2's final database.** Release 1.2 signs off, but its crosstalk bound left
@@ -242,8 +246,9 @@ Open:
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
   Three structures were tried (record 10); release 1.4 has 83.9 ps
   (release 1.3: 97.0 ps), and `signoff`'s own skew figure is 41.3 ps.
-- Release 1.4 has not been rebuilt on a clean clone in one `make signoff`,
-  nor judged with `signoff run --release`.
+- Release 1.4 has not been rebuilt on a clean clone in one `make signoff`;
+  `signoff run --release` passed on this machine's build folder (record
+  22).
 - The DRC deck has run on 181 of the 216 windows of release 1.3's GDS over
   36 draws (record 20); on release 1.4's GDS it ran with the default draw
   only (run 22).
@@ -260,7 +265,7 @@ Flat timing across levels does not apply, because the macro is flat.
 
 ## Releases
 
-Release 1.4 is commit RELEASE_COMMIT, with the hand-off views of run 22
+Release 1.4 is commit 6a5bc7a, with the hand-off views of run 22
 in handoff/ (committed at 09f5c82). `make signoff` builds its database
 from synthesis, its views, and judges it (run 22 redid no stage, since
 its build folder held the stages of 39f93eb, whose inputs are unchanged).
@@ -346,7 +351,8 @@ It runs `signoff` on the bench, coverage and mutants, the bench's
 SET_COUNT wrap run on the RTL (`make set-wrap`, scripts/set_wrap.sh, about
 6 minutes on one thread), the flow through global placement with the scan
 chains stitched, the floorplan and scan check, and `signoff --early` on
-the globally placed database. CI_FIGURE
+the globally placed database. On a clean clone of commit 6a5bc7a with an
+empty HOME it passed in 7 minutes.
 
 `make signoff` builds the flow's database to GDS, through its ECO and Vt
 stages, which is the release, builds its hand-off views, and runs
