@@ -201,22 +201,33 @@ $(RESULTS)/6_final.gds: $(KEYS)/final
 # Signal-integrity ECO
 # ============================================================================
 # The flow's final database is changed as a released block is, and 'make
-# eco_si' starts from the 6_final.odb of the stages above (flow/eco_si.tcl). The rule step reroutes the chosen clock nets under a
-# double-spacing rule, the hold step buffers the data paths that the window
-# leaves short at FF and routes only the new nets, the Vt step keeps the
-# plan's hold margin at factor 1 by slower variants, and the check step
-# holds setup at SS. The final report, extraction and stream of the ECO database
-# run as the flow's variant 'si', in build/flow/results/asap7/santolina/si.
+# eco_si' starts from the 6_final.odb of the stages above (flow/eco_si.tcl).
+# The rule step reroutes the chosen clock nets under a double-spacing rule,
+# the budget step measures setup at SS in the window, the hold step puts a
+# delay cell at each endpoint pin that the window leaves short at FF and
+# routes only the changed nets, the Vt step keeps the plan's hold margin at
+# factor 1 by slower variants, and the check step holds setup at SS. The
+# final report, extraction and stream of the ECO database run as the flow's
+# variant 'si', in build/flow/results/asap7/santolina/si.
 
 SI_RESULTS = $(WORK)/results/asap7/santolina/si
 
 # Clock nets that couple more than this to data nets take the rule (plan,
 # section 16), and the window's hold repair aims this far above 0 (ps).
-ECO_SI_COUPLING_FF := 2.4
-ECO_SI_HOLD_MARGIN := 3
+# The delay cells' setup budget: pins under ECO_SI_BUDGET_PS of setup at SS
+# in the window are listed, a cell's delay at SS is taken as ECO_SI_SS_PER_FF
+# times its delay at FF (2.0 to 2.4 in the kit's HB tables into 0.7 to 5 fF),
+# and ECO_SI_SETUP_KEEP_PS of the setup slack is left (flow/eco_si_hold.tcl).
+ECO_SI_COUPLING_FF   := 2.4
+ECO_SI_HOLD_MARGIN   := 3
+ECO_SI_BUDGET_PS     := 100
+ECO_SI_SS_PER_FF     := 2.5
+ECO_SI_SETUP_KEEP_PS := 5
 
 ECO_SI_ENV = ECO_SI_COUPLING_FF=$(ECO_SI_COUPLING_FF) ECO_SI_HOLD_MARGIN=$(ECO_SI_HOLD_MARGIN) \
     ROUTE_CORES=$(ROUTE_CORES)
+ECO_SI_HOLD_ENV = ECO_SI_BUDGET_PS=$(ECO_SI_BUDGET_PS) ECO_SI_SS_PER_FF=$(ECO_SI_SS_PER_FF) \
+    ECO_SI_SETUP_KEEP_PS=$(ECO_SI_SETUP_KEEP_PS)
 
 .PHONY: eco_si
 eco_si: $(SI_RESULTS)/6_final.gds
@@ -233,9 +244,9 @@ $(KEYS)/eco_si_hold: FORCE | $(RESULTS)/7_1_si_route.odb
 	$(call write_key,$@,(end),\
 	    $(RESULTS)/7_1_si_route.odb $(RESULTS)/7_1_si_route.sdc $(RESULTS)/7_1_si_route.spef \
 	    $(ROOT)/flow/santolina.sdc $(ROOT)/flow/layer_rc.tcl $(ROOT)/flow/eco_si.tcl \
-	    $(ROOT)/flow/eco_si_hold.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/spef_scale.py \
+	    $(ROOT)/flow/eco_si_hold.tcl $(ROOT)/flow/spef_scale.py \
 	    $(ROOT)/flow/extract.tcl,\
-	    openroad -version; echo $(ECO_SI_ENV))
+	    openroad -version; echo $(ECO_SI_ENV) $(ECO_SI_HOLD_ENV))
 
 $(KEYS)/eco_si_vt: FORCE | $(RESULTS)/7_2_si_hold.odb
 	$(call write_key,$@,(end),\
@@ -268,7 +279,9 @@ $(RESULTS)/7_1_si_route.odb: $(KEYS)/eco_si_route
 
 $(RESULTS)/7_2_si_hold.odb: $(KEYS)/eco_si_hold
 	rm -f $(RESULTS)/7_2_* $(RESULTS)/7_3_*
-	ECO_SI_STEP=hold $(ECO_SI_ENV) $(ORFS) CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	ECO_SI_STEP=budget $(ECO_SI_ENV) $(ECO_SI_HOLD_ENV) $(ORFS) CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
+	    RUN_LOG_NAME_STEM=7_2_si_budget run
+	ECO_SI_STEP=hold $(ECO_SI_ENV) $(ECO_SI_HOLD_ENV) $(ORFS) CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_si.tcl \
 	    RUN_LOG_NAME_STEM=7_2_si_hold run
 	test -f $@
 
@@ -349,23 +362,21 @@ set-wrap:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The release is the flow's final database (build/flow/results/.../base).
-# The signal-integrity ECO on it ('make eco_si') is not part of release 1.4:
-# its hold step leaves endpoints under 0 in the crosstalk window and costs
-# setup at SS in it (README); 'make signoff-si' judges its database apart.
-# The release's hand-off views come first, since signoff's rebuilt checks
-# compare the committed ones (handoff/) with their rebuilt copies. Then
-# signoff's full run on the release (signoff/santolina.toml) and the
-# project's own checks on the release's netlist, database and views, side
-# by side (four threads each); then the idle power against the full run's
-# power, the crosstalk bound on the release and the report excerpts. Every
-# check runs whatever the ones before it gave, each verdict goes to one
-# list, and the target fails if any failed. A listed miss (the crosstalk
-# bound, which release 1.4 does not meet) is written as 'miss' with its
-# reason and does not fail the target. Releases 1.2 and 1.3 are built and
-# judged by 'make signoff' at their own commits (README).
+# Release 1.5 is the signal-integrity ECO's database (build/flow/results/
+# .../si) on release 1.4, the flow's final database (.../base), which stays
+# beside it. The release's hand-off views come first, since signoff's
+# rebuilt checks compare the committed ones (handoff/) with their rebuilt
+# copies. Then signoff's full run on release 1.5 (signoff/santolina_si.toml),
+# its full run on release 1.4 (signoff/santolina.toml) and the project's own
+# checks on release 1.5's netlist, database and views, side by side (four
+# threads each); then the idle power against the full run's power, the
+# crosstalk bound on release 1.5 (which must pass) and on release 1.4
+# (which must fail, since the ECO is what mends it), and the report
+# excerpts. Every check runs whatever the ones before it gave, each verdict
+# goes to one list, and the target fails if any failed. Releases 1.2 to 1.4
+# are built and judged by 'make signoff' at their own commits (README).
 
-RELEASE_RESULTS = $(RESULTS)
+RELEASE_RESULTS = $(SI_RESULTS)
 
 REPORTS  = $(WORK)/reports/asap7/santolina/base
 VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
@@ -374,9 +385,9 @@ VERDICTS = $(SIGNOFF_OUT)/verdicts.txt
 # after a change that moves them.
 RECORD ?=
 
-# Bars of release 1.4 that the project's own scripts measure: hold buffers
-# in all, idle standard-cell power and clk_core skew, none above release
-# 1.3's figure or the release's target
+# Bars of releases 1.4 and 1.5 that the project's own scripts measure: hold
+# buffers in all, idle standard-cell power and clk_core skew, none above
+# release 1.3's figure or release 1.4's target
 HOLD_BUFFER_MAX := 2250
 IDLE_MAX_MW     := 1.501
 SKEW_MAX_PS     := 97.0
@@ -385,32 +396,27 @@ define run_check
 if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "FAIL  $(1)" >> $(VERDICTS); fi
 endef
 
-# A check that the release is known to fail, with the reason in $(3)
-define run_miss
-if $(2); then echo "pass  $(1)" >> $(VERDICTS); else echo "miss  $(1): $(3)" >> $(VERDICTS); fi
-endef
-
-.PHONY: signoff signoff-full signoff-si signoff-own
+.PHONY: signoff signoff-full signoff-1.4 signoff-own
 signoff: $(RELEASE_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(VERDICTS)
 	$(call run_check,views,$(MAKE) views && { test ! -f $(HANDOFF)/MANIFEST || $(MAKE) views-rebuilt; })
-	$(MAKE) -j2 signoff-full signoff-own
+	$(MAKE) -j3 signoff-full signoff-1.4 signoff-own
 	$(call run_check,idle power,IDLE_POWER_MAX_MW=$(IDLE_MAX_MW) $(ROOT)/scripts/idle_power.sh \
 	    $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json)
 	$(MAKE) -j3 coupling-checks
 	cat $(VERDICTS)
 	! grep -q '^FAIL' $(VERDICTS)
 
-# The release in build/signoff/full; the signal-integrity ECO's database,
-# outside make signoff, in build/signoff/si
+# Release 1.5 (the ECO) in build/signoff/full, release 1.4 in
+# build/signoff/release_1_4
 signoff-full:
-	$(call run_check,signoff,$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/full)
+	$(call run_check,signoff,$(SIGNOFF_SI) $(RECORD) --out $(SIGNOFF_OUT)/full)
 
-signoff-si: $(SI_RESULTS)/6_final.gds
-	$(SIGNOFF_SI) --out $(SIGNOFF_OUT)/si
+signoff-1.4:
+	$(call run_check,signoff of release 1.4,$(SIGNOFF) --out $(SIGNOFF_OUT)/release_1_4)
 
-# The crosstalk bound on the release, from sign-off's extraction of it: hold
+# The crosstalk bound on release 1.5, from sign-off's extraction of it: hold
 # at FF and setup at SS at least 0 in the window, in func and shift
 # (scripts/coupling_bound.tcl). COUPLING_ODB and COUPLING_SPEF name another
 # database and the folder of its parasitics (SS.spef and FF.spef).
@@ -418,31 +424,39 @@ COUPLING_ODB  ?= $(RELEASE_RESULTS)/6_final.odb
 COUPLING_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
 COUPLING_OUT  ?= $(ROOT)/build/coupling
 
-.PHONY: coupling-bound coupling-checks coupling-release
+.PHONY: coupling-bound coupling-checks coupling-release coupling-1.4
 coupling-bound:
 	cd $(ROOT) && COUPLING_ODB=$(COUPLING_ODB) COUPLING_OUT=$(COUPLING_OUT) COUPLING_REQUIRE=1 \
 	    COUPLING_SPEF_SS=$(COUPLING_SPEF)/SS.spef COUPLING_SPEF_FF=$(COUPLING_SPEF)/FF.spef \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/coupling_bound.tcl
 
-# In make signoff: the check on the release, a listed miss of release 1.4
-coupling-checks: coupling-release excerpts
+# In make signoff: the check on release 1.5, and the same check on release
+# 1.4's database, which it must fail (hold at FF under 0 in the window)
+coupling-checks: coupling-release coupling-1.4 excerpts
 
-# Short excerpts of the sign-off run's reports, and the worst path of each
-# path group of the release on sign-off's parasitics, for the run record
+# Short excerpts of both sign-off runs' reports, and the worst path of each
+# path group of release 1.5 on sign-off's parasitics, for the run record
 .PHONY: excerpts
 excerpts:
 	$(call run_check,report excerpts,\
 	    python3 $(ROOT)/scripts/signoff_excerpts.py $(SIGNOFF_OUT)/full --idle $(SIGNOFF_OUT)/idle \
+	        --title "release 1.5 (signoff/santolina_si.toml)" > $(SIGNOFF_OUT)/excerpts_1_5.txt \
+	    && python3 $(ROOT)/scripts/signoff_excerpts.py $(SIGNOFF_OUT)/release_1_4 \
 	        --title "release 1.4 (signoff/santolina.toml)" > $(SIGNOFF_OUT)/excerpts_1_4.txt \
 	    && cd $(ROOT) && PATH_EXCERPTS_ODB=$(RELEASE_RESULTS)/6_final.odb \
 	        PATH_EXCERPTS_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef FLOW_HOME=$(FLOW_HOME) \
-	        openroad -no_init -no_splash -threads 2 -exit scripts/path_excerpts.tcl > $(SIGNOFF_OUT)/paths_1_4.txt)
+	        openroad -no_init -no_splash -threads 2 -exit scripts/path_excerpts.tcl > $(SIGNOFF_OUT)/paths_1_5.txt)
 
 coupling-release:
-	$(call run_miss,coupling bound,$(MAKE) coupling-bound > $(SIGNOFF_OUT)/coupling_bound.log 2>&1,\
-	    hold at FF under 0 in the window without the signal-integrity ECO (README))
+	$(call run_check,coupling bound,$(MAKE) coupling-bound > $(SIGNOFF_OUT)/coupling_bound.log 2>&1)
 
-# The project's own checks on the release: its netlist, database and
+coupling-1.4:
+	$(call run_check,coupling bound fails on release 1.4,! $(MAKE) coupling-bound \
+	    COUPLING_ODB=$(RESULTS)/6_final.odb COUPLING_SPEF=$(SIGNOFF_OUT)/release_1_4/parasitics \
+	    COUPLING_OUT=$(ROOT)/build/coupling_1_4 > $(SIGNOFF_OUT)/coupling_bound_1_4.log 2>&1 \
+	    && grep -q 'coupling_bound: FAIL in the window: hold' $(SIGNOFF_OUT)/coupling_bound_1_4.log)
+
+# The project's own checks on release 1.5: its netlist, database and
 # views, the hold buffers in all, and the outline, pins and straps of the
 # LEF against release 1.3's
 signoff-own:
@@ -459,7 +473,7 @@ signoff-own:
 	    HOLD_CAUSE_OUT=$(SIGNOFF_OUT)/hold_cause.txt FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/hold_cause.tcl > $(SIGNOFF_OUT)/hold_cause.log 2>&1)
 	$(call run_check,idle power run,signoff run $(ROOT)/signoff/santolina_idle.toml -j $(NUM_CORES) \
-	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) -D variant=base \
+	    -D flow=$(patsubst $(ROOT)/%,%,$(WORK)) \
 	    --only power --out $(SIGNOFF_OUT)/idle)
 	$(call run_check,floorplan,$(MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="--placed $(RELEASE_RESULTS)/6_final.odb")
 	$(call run_check,views check,$(MAKE) check-views > $(SIGNOFF_OUT)/check_views.log)
@@ -482,7 +496,7 @@ signoff-own:
 # left empty so that no stage of the flow runs. Such views never go to
 # handoff/.
 
-# The views of the release come from the flow's final database (build/views).
+# The views of the release come from the ECO's database (build/views).
 VIEWS      ?= $(ROOT)/build/views
 VIEW_ODB   ?= $(RELEASE_RESULTS)/6_final.odb
 VIEW_SPEF  ?= $(RELEASE_RESULTS)/6_final.spef

@@ -10,20 +10,22 @@
 #          data nets that couple to them in the flow's extraction, which the
 #          router moves as it needs. No cell changes. Writes
 #          7_1_si_route.odb and its SPEF.
+#   budget SS alone, in the window: the setup slack of each endpoint pin
+#          that has little, for the hold step. Writes 7_2_si_budget.tsv.
 #   hold   FF alone, with the coupling grounded at 2 on late paths and 0 on
-#          early ones (the window of scripts/coupling_bound.tcl): hold
-#          buffers where the data path is short of the window's margin,
-#          then the plan's margin at factor 1; the new cells are legalized
-#          with every other cell held, and only their nets are routed.
-#          Writes 7_2_si_hold.odb and its SPEF.
+#          early ones (the window of scripts/coupling_bound.tcl): a delay
+#          cell at each endpoint pin short of the window's margin, within
+#          the pin's setup budget; the new cells are legalized with every
+#          other cell held, and only their nets are routed. Writes
+#          7_2_si_hold.odb and its SPEF.
 #   vt     FF alone: the plan's 15 ps margin at factor 1 by slower Vt
 #          variants of the cells on each short path; no wire changes.
 #          Writes 7_3_si_vt.odb.
 #   check  SS alone: setup at factor 1 and in the window, func and shift.
 #
 # This file holds the shared procedures and runs the step's own file:
-# flow/eco_si_route.tcl, flow/eco_si_hold.tcl, or flow/eco_si_vt.tcl for the
-# Vt step (vt) and the setup check (check), so that a change to one step
+# flow/eco_si_route.tcl, flow/eco_si_hold.tcl for the budget and hold steps,
+# or flow/eco_si_vt.tcl for the Vt step (vt) and the setup check (check), so that a change to one step
 # redoes only that step and the ones after it. Reports go to
 # REPORTS_DIR/7_si_*.rpt. A session that fails leaves no database of its own.
 
@@ -246,6 +248,8 @@ proc is_filler {master} {
 set step_script [file join $flow_dir eco_si_$step.tcl]
 if {$step eq "check"} {
     set step_script [file join $flow_dir eco_si_vt.tcl]
+} elseif {$step eq "budget"} {
+    set step_script [file join $flow_dir eco_si_hold.tcl]
 }
 if {![file exists $step_script]} {
     error "eco_si: unknown ECO_SI_STEP '$step'"

@@ -1,13 +1,15 @@
 # ============================================================================
-# santolina.toml : sign-off configuration of the released macro
+# santolina.toml : sign-off configuration of release 1.4, the flow's
+#                  final database
 # ============================================================================
 
 include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
-# The release is the final database of the stages up to `make final`. The
-# signal-integrity ECO on it (`make eco_si`, signoff/santolina_si.toml) is
-# not part of the release (README). CI's function and early checks use this
-# configuration too.
+# Release 1.4 is the final database of the stages up to `make final`, and
+# the start of release 1.5, the signal-integrity ECO on it (`make eco_si`,
+# signoff/santolina_si.toml). Release 1.4's hand-off views are committed at
+# its own commit (README); handoff/ holds release 1.5's. CI's function and
+# early checks use this configuration too.
 [files]
 synth = "$flow/results/asap7/santolina/base/1_2_yosys.v"
 odb   = "$flow/results/asap7/santolina/base/6_final.odb"
@@ -21,7 +23,8 @@ from_ns  = "traffic_start_ns"
 to_ns    = "idle_start_ns"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.4, against release 1.3 (plan, sections 14 and 15)
+# Goals of release 1.4, against release 1.3 (plan, sections 14 and 15);
+# signoff/santolina_si.toml holds release 1.5 to them too
 # ----------------------------------------------------------------------------
 
 # Standard-cell power at TT on the workload at most 95% of release 1.3's
@@ -42,31 +45,3 @@ max    = 5.849
 [[goal]]
 figure = "placed_cells"
 max    = 50103
-
-# ----------------------------------------------------------------------------
-# Hand-off views of the release
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "handoff/santolina.lef"
-built     = "build/views/rebuilt/santolina.lef"
-
-[[rebuilt]]
-committed = "handoff/santolina_ss.lib"
-built     = "build/views/rebuilt/santolina_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/santolina_ff.lib"
-built     = "build/views/rebuilt/santolina_ff.lib"
-
-[[rebuilt]]
-committed = "handoff/santolina_func.sdc"
-built     = "build/views/rebuilt/santolina_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/santolina_shift.sdc"
-built     = "build/views/rebuilt/santolina_shift.sdc"
-
-[[rebuilt]]
-committed = "handoff/MANIFEST"
-built     = "build/views/rebuilt/MANIFEST"

@@ -1,11 +1,12 @@
 # ============================================================================
-# santolina_si.toml : sign-off configuration of the signal-integrity ECO
+# santolina_si.toml : sign-off configuration of release 1.5, the
+#                     signal-integrity ECO on release 1.4
 # ============================================================================
 # The same locked limits and shared settings as signoff/santolina.toml, with
 # the signal-integrity ECO's database (`make eco_si`, the flow's variant si),
 # the [frozen] check against the flow's final database and the ECO's goals.
-# The ECO is not part of release 1.4 (README); `make signoff-si` runs this
-# configuration on its database.
+# `make signoff` runs this configuration on release 1.5 and
+# signoff/santolina.toml on release 1.4.
 
 include = ["signoff/santolina.limits.toml", "signoff/santolina_common.toml"]
 
@@ -39,8 +40,8 @@ reason = "the release is an ECO on the flow's final database: clock nets routed 
 # Goals of the ECO, from the cause of the hold loss (plan, section 16)
 # ----------------------------------------------------------------------------
 
-# Hold buffers on the data paths of the endpoints under 0 in the window of
-# the flow's final database, at most two for each of its 118
+# Delay cells at the endpoints under 0 in the window of release 1.4's
+# database, at most two for each of its 118
 # (scripts/coupling_bound.tcl on the flow's extraction, runs, record 22),
 # the rule that release 1.3's ECO was held to with release 1.2's 87.
 [[goal]]
@@ -54,3 +55,53 @@ max    = 236
 [[goal]]
 figure = "nets_rerouted"
 max    = 7238
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.4 (signoff/santolina.toml), which release 1.5 keeps
+# ----------------------------------------------------------------------------
+
+# Standard-cell power at TT on the workload at most 95% of release 1.3's
+# 16.388 mW
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 15.57
+
+# Clock network power no higher than release 1.3's 5.849 mW
+[[goal]]
+figure = "clock_power_mw"
+max    = 5.849
+
+# Cells: release 1.3's 52,386 less the 2,283 hold buffers that the target of
+# at most 2,250 removes from its 4,533
+[[goal]]
+figure = "placed_cells"
+max    = 50103
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.5, from the ECO's database
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/santolina.lef"
+built     = "build/views/rebuilt/santolina.lef"
+
+[[rebuilt]]
+committed = "handoff/santolina_ss.lib"
+built     = "build/views/rebuilt/santolina_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/santolina_ff.lib"
+built     = "build/views/rebuilt/santolina_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/santolina_func.sdc"
+built     = "build/views/rebuilt/santolina_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/santolina_shift.sdc"
+built     = "build/views/rebuilt/santolina_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built     = "build/views/rebuilt/MANIFEST"
