@@ -1,6 +1,6 @@
 # santolina.lef : hand-off view of santolina
 # Generator : make views (flow/views.tcl)
-# Commit    : 8fa62ad7608b50e649b2f752d5c2df01a6804585
+# Commit    : 438c16739d2cdf4a717815a1539a4ea056d01ae7
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

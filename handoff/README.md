@@ -3,14 +3,14 @@
 ## 1. Views
 
 This folder holds the views of the `santolina` hard macro that the chip
-integrator reads: release 1.4's (run 22, built from commit 8fa62ad). They
-are written by `make views` from the flow's final database, which is
-release 1.4, and copied here by `make handoff`; views built from any other
-database are never placed here. Release 1.4 ships without the
-signal-integrity ECO, so its Liberty models carry the latencies of the
-flow's clock routing (integration notes, section 3). The views of releases
-1.2 and 1.3 stay in this folder at their own commits (README), and release
-1.4 keeps release 1.3's outline, pins and M8 and M9 straps, which `make
+integrator reads: release 1.5's (run 23, built from commit 438c167). They
+are written by `make views` from the signal-integrity ECO's database, which
+is release 1.5, and copied here by `make handoff`; views built from any
+other database are never placed here. The ECO routes clock nets again under
+a double-spacing rule, so the Liberty models carry the latencies of that
+routing (integration notes, section 3). The views of releases 1.2 to 1.4
+stay in this folder at their own commits (README), and release 1.5 keeps
+release 1.3's outline, pins and M8 and M9 straps, which `make
 check-outline` compares with release 1.3's committed LEF.
 
 The views are listed below.
