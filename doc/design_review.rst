@@ -472,8 +472,8 @@ and the rest failed or cannot yet be verified.
      - medium
      - The flow's database fails the bound (R32), so ``make signoff`` keeps
        requiring that. The cells goal is derived again from release 1.4's
-       122 endpoints (at most 244 buffers), and the nets goal keeps release
-       1.3's bound.
+       118 endpoints (at most 236 cells), and the nets goal from its 95
+       ruled clock nets and 6,671 coupled data nets (record 22).
      - signoff's goals check and the crosstalk bound on both databases in
        ``make signoff`` (record 21).
    * - R34

@@ -100,33 +100,35 @@ chain, the insertion delay was 259.3 ps on clk_core and 89.9 ps on clk_cfg
 at SS (runs, record 09). With the chain, the
 routed tree of run 17 has a mean insertion delay of 264.4 ps on clk_core
 and 265.5 ps on clk_cfg at SS (``scripts/clock_tree.tcl``, runs, record
-17), that of release 1.3 264.3 and 265.3 ps (run 18), and that of release
-1.4 262.4 ps on clk_core and 244.7 ps on clk_cfg (run 22). The Liberty
-models of release 1.4, committed in handoff/ (run 22), carry the latencies
-as clock tree paths, minimum and maximum over rise and fall, as listed
-below with release 1.3's (run 18).
+17), that of release 1.3 264.3 and 265.3 ps (run 18), that of release
+1.4 262.4 ps on clk_core and 244.7 ps on clk_cfg (run 22), and that of
+release 1.5 261.8 and 242.7 ps (run 23). The Liberty models of release
+1.5, committed in handoff/ (run 23), carry the latencies as clock tree
+paths, minimum and maximum over rise and fall, as listed below with
+release 1.4's (run 22).
 
-.. table:: Clock pin latencies in the Liberty models (ps), releases 1.4 and 1.3
+.. table:: Clock pin latencies in the Liberty models (ps), releases 1.5 and 1.4
 
    ========  ======  =============  =============  =============  =============
-   Clock     Corner  Minimum, 1.4   Maximum, 1.4   Minimum, 1.3   Maximum, 1.3
+   Clock     Corner  Minimum, 1.5   Maximum, 1.5   Minimum, 1.4   Maximum, 1.4
    ========  ======  =============  =============  =============  =============
-   clk_core  SS      221.2          308.4          226.7          319.8
-   clk_core  FF      153.7          202.3          153.2          207.7
-   clk_cfg   SS      234.2          282.4          253.6          305.3
-   clk_cfg   FF      142.0          160.1          154.5          173.0
+   clk_core  SS      216.0          307.3          221.2          308.4
+   clk_core  FF      153.2          201.6          153.7          202.3
+   clk_cfg   SS      232.6          278.6          234.2          282.4
+   clk_cfg   FF      141.3          157.5          142.0          160.1
    ========  ======  =============  =============  =============  =============
 
 Crosstalk inside the macro is bounded, not analysed: with every
 neighbour's coupling grounded at twice its value on late paths and at
-none on early ones (``scripts/coupling_bound.tcl``), release 1.4 keeps
-setup at SS at +12.8 ps but not hold at FF, which falls to -20.2 ps at 118
-endpoints inside the macro, 56 of them SRAM inputs (runs, record 22);
-release 1.3 kept both at 0 or above. The bound takes every aggressor as
+none on early ones (``scripts/coupling_bound.tcl``), release 1.5 keeps
+setup at SS at +8.2 ps and hold at FF at +1.8 ps (runs, record 23), as
+release 1.3 kept both at 0 or above; release 1.4, without the
+signal-integrity ECO, fell to -20.2 ps of hold at 118 endpoints. The bound takes every aggressor as
 aligned with its victim, so it is pessimistic, but the chip's own
 crosstalk analysis should cover the macro's clock nets as well as its
 interface paths. Within the bound a clock pin's latency moves by up to
-about 47 ps at SS in release 1.4 (23 ps in release 1.3).
+about 35 ps at SS in release 1.5 (47 ps in release 1.4, 23 ps in release
+1.3).
 
 The chip's clock tree should balance the macro's clock pins against the
 registers that drive and take its samples, by these latencies. The chip
@@ -164,7 +166,7 @@ Scan uses 16 chains from scan_in[k] to scan_out[k] at 100 MHz with scan_en
 held high and both clocks pulsed. The scan flip-flops have only an
 inverting output, so each chain inverts once per flip-flop (plan, section
 10.5). Every clock gate passes the clock while scan_en is high. In the
-final netlist of release 1.4 (run 22) the chains hold 402 or 403 of the
+final netlist of release 1.5 (run 23) the chains hold 402 or 403 of the
 6,435 scan flip-flops each, and the shift simulation of that netlist
 (``scripts/scan_flush.py``) passes every chain.
 
@@ -183,18 +185,20 @@ func constraints only, so the trial does not time the scan hops.
 6. Power
 ========
 
-At full load (the workload at TT in func) release 1.4 draws 27.13 mW:
-14.34 mW in the standard cells and 12.79 mW in the six SRAMs, whose power
-is the specification's statement, not a model (``signoff`` power, run 22;
-release 1.3, 29.18 mW). In the TDD idle state the standard cells draw
-1.421 mW, 9.9% of full load, and the macro 9.79 mW with the SRAMs' stated
-power (``scripts/idle_power.sh``, run 22). All are estimates at TT.
+At full load (the workload at TT in func) release 1.5 draws 27.11 mW:
+14.32 mW in the standard cells and 12.79 mW in the six SRAMs, whose power
+is the specification's statement, not a model (``signoff`` power, run 23;
+release 1.4, 27.13 mW; release 1.3, 29.18 mW). In the TDD idle state the
+standard cells draw 1.414 mW, 9.9% of full load, and the macro 9.79 mW
+with the SRAMs' stated power (``scripts/idle_power.sh``, run 23). All are
+estimates at TT.
 
 The static drop inside the macro is judged at the workload's power plus
 1.5 mW for each capture buffer and statistics set and 0.8 mW for the matrix
 and coefficient memories, fed at the 18 points a rail on the M9 straps that
-model the chip's bumps (section 2). Release 1.4 gives 2.50% on VDD and
-2.19% on VSS (run 22; release 1.3, 2.679% and 2.555%). The drop of the
+model the chip's bumps (section 2). Release 1.5 gives 2.50% on VDD and
+2.19% on VSS (run 23; release 1.4 the same, release 1.3 2.679% and
+2.555%). The drop of the
 chip's grid adds to it, so the chip's grid may add at most 0.50 points on
 VDD and 0.81 points on VSS before the 3% limit. The macro holds about 34 pF of decap cells (plan, section 13.2); the
 estimated dynamic drop at the clk_core edge exceeds 5% of the supply with

@@ -1214,32 +1214,53 @@ factor 1 by up to 11 ps and took hold at FF at factor 1 from 15.0 to 4.4 ps,
 so only the nets on the SRAM clock pins take it for that reason (runs,
 record 18).
 
-16.3 Hold buffers and Vt
-------------------------
+16.3 Delay cells and Vt
+-----------------------
 
 With the rule routed, the data path is the main cause at the endpoints
-left under 0 in the window. The hold step loads FF alone with the window's
-parasitics, buffers those data paths to 3 ps above 0 (the repair estimates
-the new nets' wires, and the route and extraction that follow move an
-endpoint by a few ps), and legalizes the buffers in the free sites with
-every other cell held. The buffers stand next to the endpoints that they
-serve, so their output wires are short. Only the new cells' nets are routed
-again. A Vt step then brings every endpoint back to the 15 ps margin at
-factor 1 by slower variants of the cells on its path, as release 1.2's Vt
-stage does, and a check at SS holds setup at 0 at factor 1 and in the
-window.
+left under 0 in the window. A budget step first times setup at SS alone in
+the window and lists each endpoint pin with less than 100 ps of setup
+slack. The hold step then loads FF alone with the window's parasitics and
+puts a delay cell of its own in front of each endpoint pin that is short of
+3 ps above 0, placed at the pin: the kit's HB1xp67 first, then the next
+larger hold buffer (HB2xp67 to HB4xp67, all RVT) while the endpoint is
+still short, and a second HB1xp67 once HB4xp67 is not enough. These cells
+are in the flow's DONT_USE_CELLS, which keeps them out of synthesis and the
+flow's repairs; the ECO names them itself. A step is taken only while the
+delay that the pin has gained at FF, with the step's own, times 2.5 (the
+kit's HB tables give 2.0 to 2.4 between SS and FF) leaves 5 ps of the pin's
+setup slack at SS in the window. Each round times both modes again, since a
+cell at one load takes that pin's capacitance off the net and speeds the
+net's other loads.
+
+A cell between a pin and its net leaves the net's wire with its driver, so
+the figure that the timer gives before the route stands after it, give or
+take the cell's short output net. The flow's ``repair_timing -hold`` puts
+its buffer after the driver of a net that feeds several loads; the buffer
+then drives the net's wire and the driver only a stub, which the repair,
+with the extracted wire still on the driver, does not see: on release 1.4's
+database one such buffer gained 0.6 ps on a path that the repair counted as
+mended, and its buffers on a clk_cfg to clk_core net cost setup at SS in
+the window 58 ps (runs, record 22).
+
+The cells are legalized in the free sites with every other cell held, and
+only the changed nets are routed again. A Vt step then brings every
+endpoint back to the 15 ps margin at factor 1 by slower variants of the
+cells on its path, as the flow's Vt stage does, and a check at SS holds
+setup at 0 at factor 1 and in the window.
 
 16.4 Goals
 ----------
 
 The ECO's own sign-off configuration (signoff/santolina_si.toml) compares
-the result with release 1.2's final database under [frozen]: ports, pins,
-pin order, outline, logic and clock tree stay, and no start cell moves or
-goes, the ECO's buffers excepted by name. Its goals follow from the cause:
-at most two buffers for each of the 87 endpoints under 0 (the largest
-data-path loss, 28.9 ps, is about two hold buffers' delay at FF), and at
-most the chosen clock nets, every net that couples to one of them in
-release 1.2's extraction, and the two nets of each buffer, routed again.
+the result with its start database under [frozen]: ports, pins, pin order,
+outline, logic and clock tree stay, and no start cell moves or goes, the
+ECO's cells excepted by name. Its goals follow from the cause: at most two
+added cells for each endpoint under 0 in the start database's window (87
+in release 1.2, 118 in release 1.4; the largest data-path loss, 28.9 ps in
+release 1.2, is about two hold buffers' delay at FF), and at most the
+chosen clock nets, every net that couples to one of them in the start
+database's extraction, and the two nets of each added cell, routed again.
 
 16.5 Result
 -----------
@@ -1271,8 +1292,26 @@ goals and the [frozen] check hold it to the same kind of change on release
 nets that couple to each ruled clock net with it, since the router moves
 them and a net that it rips up unopened stops it in DRT-1231.
 
-On release 1.4's database the hold step leaves endpoints under 0 in the
-window after its route and costs setup at SS in the window on a clk_cfg to
-clk_core path, so the ECO stops at its setup check, and release 1.4 is the
-flow's final database without the ECO: hold at FF in the window is
--20.2 ps at 118 endpoints (runs, record 22).
+Release 1.3's hold step was the flow's ``repair_timing -hold``. On release
+1.4's database it left endpoints under 0 in the window after its route and
+cost setup at SS in the window on a clk_cfg to clk_core path, so the ECO
+stopped at its setup check, and release 1.4 is the flow's final database
+without the ECO: hold at FF in the window is -20.2 ps at 118 endpoints
+(runs, record 22). The delay cells of section 16.3 replace that repair.
+
+16.7 Release 1.5
+----------------
+
+Release 1.5 is the ECO on release 1.4's final database, with the hold step
+of section 16.3 (runs, record 23). The rule step gave SI_CLK to 95 clock
+nets and routed the 6,671 data nets that couple to them with them; the
+hold step put 209 delay cells at 209 endpoints (192 HB1xp67, 9 HB2xp67, 5
+HB3xp67 and 3 HB4xp67) and routed 404 nets again; the Vt step swapped 21
+cells. On sign-off's extraction, hold at FF in the window is +1.8 ps in
+func and shift and +15.0 ps at factor 1, setup at SS in the window +8.2 ps
+and +116.0 ps at factor 1, and a clock pin's arrival moves by up to 35.3
+ps (SRAM) and 26.1 ps (register) between factors 0 and 2 at SS, against
+47.4 and 38.1 ps in release 1.4. Setup at SS is 30.8 ps below release 1.4's,
+at memory_address[5]_reg/D, whose delay cell the budget of its setup slack
+in the window bounded.
+

@@ -93,4 +93,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         release 1.4, flow                                                FF; -20.2 ps   router   buffers, 3.68 mW clock,
         database without                                                 in the window  markers  14.34 mW cells, skew 83.9;
         the SI ECO                                                       (missed)                SI ECO stops at its check
+   23   SI ECO with delay   59fa098  sign-off,     +116.0      0         +15.0 ps at    0        signoff PASS on both
+        cells; release 1.5           both                                FF; +1.8 ps    router   configs; 209 delay cells
+                                     configs                             in the window  markers  at 209 endpoints, 95 ruled
+                                                                                                 clock nets, 21 Vt swaps
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

@@ -25,16 +25,17 @@ santolina_si,bench_latency_cycles,6
 santolina_si,bench_samples_per_cycle,2
 santolina_si,bench_traffic_start_ns,2827.5
 santolina_si,bench_update_cycles,8815
-santolina_si,cell_area_um2,7833.13
+santolina_si,cell_area_um2,7576.98
 santolina_si,core_area_um2,18960.1
 santolina_si,die_area_um2,20193.2
 santolina_si,excepted_endpoints,8
 santolina_si,exceptions,5
-santolina_si,hold_slack_ns,0.015007
+santolina_si,hold_slack_ns,0.015003
 santolina_si,max_delays_ns,0.5
 santolina_si,period_ns,1
-santolina_si,power_mw,29.1802
-santolina_si,setup_slack_ns,0.075199
-santolina_si,synth_cells,48209
-santolina_si,timed_endpoints,26814
-santolina_si,wire_length_um,251650
+santolina_si,power_mw,27.1088
+santolina_si,setup_slack_ns,0.11601
+santolina_si,standard_cell_power_mw,14.3172
+santolina_si,synth_cells,48638
+santolina_si,timed_endpoints,26818
+santolina_si,wire_length_um,260114

@@ -9,94 +9,93 @@ tap update is applied to the FIR in the background. It is one flat ASAP7
 hard macro, `santolina`, at 1.0 GHz with about 50,000 cells and six SRAM
 macros, configured over AXI4-Lite on a synchronous 500 MHz clock.
 
-![Final layout of run 16](runs/16_final.png)
+![Final layout of run 22](runs/22_final.png)
 
-*Final layout of runs 16 and 17 by unit (the two place every cell alike):
-the six macros stand in the north row in data-flow order, the FIR array
-with decap over it fills the south half, the engine lies to the east and
-the solver to the west.*
+*Release 1.4's final database by unit (run 22), which release 1.5 keeps
+cell for cell: the six macros stand in the north row in data-flow order,
+the FIR array with decap over it fills the south half, the engine lies to
+the east and the solver to the west.*
 
-![Signal-integrity ECO of release 1.3](runs/18_eco.png)
+![Signal-integrity ECO of release 1.5](runs/23_eco.png)
 
-*The ECO of release 1.3 over its layout (run 18): the 34 clock nets routed
-again under the double-spacing rule SI_CLK in red, the clock tree's own 128
-ruled nets in light blue, and the 114 hold buffers, each ringed, at the
-SRAM inputs in the north row and beside the AXI write-data and scan-in
-pins on the south edge.*
+*The ECO of release 1.5 over it (run 23): the 95 clock nets routed again
+under the double-spacing rule SI_CLK in red, the clock tree's own 128
+ruled nets in light blue, and the 209 delay cells, each ringed, in
+columns at the SRAMs' input pins in the north row and at registers.*
 
 ## Status
 
-**Release 1.4 is commit 6a5bc7a: release 1.3's RTL with SET_VALID
-mended, laid out again by release 1.4's flow, and signed off (SIGNOFF
-PASS). It does not meet the crosstalk bound that release 1.3 met, because
-it ships without the signal-integrity ECO (below).**
+**Release 1.5 is the commit that adds record 23: the signal-integrity
+ECO on release 1.4's final database, signed off (SIGNOFF PASS on release
+1.5 and on release 1.4) with every own check passing, the crosstalk bound
+included.**
 
-SET_VALID (STATUS bit 3) and the coefficient window took "a set exists"
-from the 16-bit SET_COUNT, so for one update after the count wrapped to 0
-(every 65,536 sets, about 0.58 s in loop mode at 32 bands) STATUS read no
-set and the window read zeros. A flag that the first set after a core
-reset raises and only a core reset clears now drives all three
-(interface specification, sections 4.4 and 4.7). The bench's run
-`set_wrap` (about 42 million cycles, `make set-wrap`) failed on the RTL
-before the mend and passes on it (runs, record 22).
+Release 1.4 (commit 6a5bc7a) is release 1.3's RTL with SET_VALID mended,
+laid out again by release 1.4's flow. SET_VALID (STATUS bit 3) and the
+coefficient window took "a set exists" from the 16-bit SET_COUNT, so for
+one update after the count wrapped to 0 (every 65,536 sets, about 0.58 s
+in loop mode at 32 bands) STATUS read no set and the window read zeros. A
+flag that the first set after a core reset raises and only a core reset
+clears now drives all three (interface specification, sections 4.4 and
+4.7). The bench's run `set_wrap` (about 42 million cycles, `make
+set-wrap`) failed on the RTL before the mend and passes on it (runs,
+record 22). Release 1.4 signed off, but missed the crosstalk bound that
+release 1.3 met: hold at FF -20.2 ps at 118 endpoints in the window, since
+the signal-integrity ECO stopped at its setup check.
 
-Release 1.4's flow builds the same pins and outline as release 1.3 (the
-LEF's outline, 243 pins and 18 strap shapes are equal), with the scan
-chains reordered along the built clock tree, up to 30 registers a leaf,
-the SRAM clock pins ahead of the register mean and hold repaired on
-extracted wires by slower Vt variants before any buffer (plan, sections
-10.5, 14 and 15; record 21). Its final database is the release.
+Release 1.5 runs that ECO on release 1.4's final database with a new hold
+step (plan, section 16.3; record 23). The flow's `repair_timing -hold`
+put its buffer after the driver of a net with several loads, where the
+buffer drives the net's wire and the driver a stub; the repair counted the
+buffer's delay in full while the route gained 0.6 ps, and two such
+buffers cost 58 ps of setup at SS in the window. The step now puts a
+delay cell (the kit's HB1xp67 to HB4xp67) in front of each endpoint pin
+that the window leaves short, at the pin, so that the net keeps its wire,
+and takes a step only within the pin's setup slack at SS in the window,
+which a budget step measures first. 209 cells at 209 endpoints took hold
+at FF in the window from -20.0 to +1.8 ps. The flow's stages, the RTL, the
+pins and the outline are release 1.4's (the LEF's outline, 243 pins and
+18 strap shapes equal release 1.3's).
 
-The figures below come from run 22: `make signoff RECORD=--record` at
-commit 09f5c82 in a build folder of this machine (not a clean clone),
+The figures below come from run 23: `make signoff RECORD=--record` at
+commit 59fa098 in a build folder of this machine (not a clean clone),
 whose flow stages ran from synthesis on the RTL of commit 39f93eb (record
-22). At commit 6a5bc7a, which adds only the record, the figures and the
-documents, `signoff run signoff/santolina.toml --release` with an output
-folder of its own on the same build ended SIGNOFF PASS, 30 passed, nothing
-open (15 min).
+22) and whose ECO ran at commit 438c167 (record 23).
 
-| Target | Limit | Release 1.4 (run 22) | Source | Release 1.3 (run 18) |
+| Target | Limit | Release 1.5 (run 23) | Source | Release 1.4 (run 22) |
 |---|---|---|---|---|
 | Throughput; latency | 2 samples a clock; 8 cycles or fewer | 2.0; 6, constant | signoff bench | 2.0; 6 |
 | Sweep and tap update, 32 bands | 8,992 cycles | 8,815 | signoff bench | 8,815 |
 | RTL and netlists against the model | bit for bit | all runs match; gatesim and equiv pass | signoff bench, gatesim, equiv | same |
-| SET_COUNT wrap | SET_VALID and the window kept | passes (fails before the mend) | scripts/set_wrap.sh | fails |
+| SET_COUNT wrap | SET_VALID and the window kept | passes (fails before the mend) | scripts/set_wrap.sh | passes |
 | Coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 93.3%, 90.0% | signoff coverage, mutants | same |
-| clk_core setup at SS, 5% OCV | 1.0 GHz | +146.8 ps | signoff slack | +75.2 ps |
-| Hold at FF; at SS | 8 ps uncertainty, plan margin 15 ps | +15.0 ps, margin met; +34.0 ps | signoff slack | +15.0 ps |
-| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift (shift setup +173.5 ps) | signoff slack | met |
-| Port skew | none set | 27.4 ps | signoff clocks | 13.7 ps |
-| Clock insertion, clk_core; clk_cfg | under 300 ps (plan) | 262.4; 244.7 ps | scripts/clock_tree.tcl | 264.3; 265.3 ps |
-| clk_core skew | 50 ps (plan); release 1.4 at most 97.0 ps | 83.9 ps: plan missed, release bar met | scripts/clock_tree.tcl | 97.0 ps |
-| Outline, pins, straps | release 1.3's LEF | equal | make check-outline | - |
+| clk_core setup at SS, 5% OCV | 1.0 GHz | +116.0 ps | signoff slack | +146.8 ps |
+| Hold at FF; at SS | 8 ps uncertainty, plan margin 15 ps | +15.0 ps, margin met; +39.8 ps | signoff slack | +15.0 ps; +34.0 ps |
+| clk_cfg, scan shift | 500 MHz, 100 MHz | met in func and shift (shift setup +173.6 ps) | signoff slack | met (+173.5 ps) |
+| Port skew | none set | 26.7 ps | signoff clocks | 27.4 ps |
+| Clock insertion, clk_core; clk_cfg | under 300 ps (plan) | 261.8; 242.7 ps | scripts/clock_tree.tcl | 262.4; 244.7 ps |
+| clk_core skew | 50 ps (plan); at most 97.0 ps (release 1.3's) | 87.6 ps: plan missed, bar met | scripts/clock_tree.tcl | 83.9 ps |
+| Outline, pins, straps | release 1.3's LEF | equal | make check-outline | equal |
 | Routing, LVS, DRC | clean | 0 router markers, LVS clean, 0 DRC markers beyond the stock classes | signoff | same |
-| Static IR drop, VDD; VSS | 3% per rail | 2.50%; 2.19% | signoff ir | 2.679%; 2.555% |
-| Standard-cell power, TT, workload | release 1.4: at most 15.57 mW | 14.343 mW (27.134 mW with the SRAMs) | signoff power, goal | 16.388 mW |
-| Clock network power | release 1.4: at most 5.849 mW | 3.681 mW | signoff power, goal | 5.849 mW |
-| Idle standard-cell power | 15% of full load; release 1.4 at most 1.501 mW | 1.421 mW, 9.9% | scripts/idle_power.sh | 1.501 mW, 9.2% |
-| Placed cells; hold buffers | release 1.4: at most 50,103; at most 2,250 | 49,113; 1,551 | signoff goal; scripts/hold_cause.tcl | 52,386; 4,543 |
-| Vt mix | SLVT at most 35% | passes | scripts/vt_mix.py | 6.3% |
+| Static IR drop, VDD; VSS | 3% per rail | 2.50%; 2.19% | signoff ir | 2.50%; 2.19% |
+| Standard-cell power, TT, workload | release 1.4: at most 15.57 mW | 14.317 mW (27.109 mW with the SRAMs) | signoff power, goal | 14.343 mW |
+| Clock network power | release 1.4: at most 5.849 mW | 3.650 mW | signoff power, goal | 3.681 mW |
+| Idle standard-cell power | 15% of full load; at most 1.501 mW | 1.414 mW, 9.9% | scripts/idle_power.sh | 1.421 mW, 9.9% |
+| Placed cells; hold buffers | at most 50,103; at most 2,250 | 49,322; 1,760 (209 of them the ECO's) | signoff goal; scripts/hold_cause.tcl | 49,113; 1,551 |
+| ECO against release 1.4 | [frozen], goals | ports, pins, outline, logic, clock tree and placement kept; 209 cells added (goal 236), 21 resized, 0 moved or removed, 6,437 nets rerouted (goal 7,238) | signoff frozen, goals | - |
+| Vt mix | SLVT at most 35% | passes | scripts/vt_mix.py | passes |
 | Scan flush, reset simulation, floorplan | plan | pass | own scripts | pass |
-| Crosstalk bound, hold at FF in the window | 0 ps (release 1.3's own target) | -20.2 ps at 118 endpoints, func and shift: **missed** | scripts/coupling_bound.tcl | +0.3 ps |
-| Crosstalk bound, setup at SS in the window | 0 ps | +12.8 ps | scripts/coupling_bound.tcl | +24.2 ps |
+| Crosstalk bound, hold at FF in the window | 0 ps (release 1.3's own target) | +1.8 ps, func and shift, 0 endpoints under 0 | scripts/coupling_bound.tcl | -20.2 ps at 118 endpoints: missed |
+| Crosstalk bound, setup at SS in the window | 0 ps | +8.2 ps | scripts/coupling_bound.tcl | +12.8 ps |
+| Clock movement, factor 0 to 2 at SS | none set | 35.3 ps at an SRAM clock pin, 26.1 ps at a register | scripts/coupling_bound.tcl | 47.4 ps, 38.1 ps |
 
 Power and drop rest on the SRAMs' typical views and the SRAM powers that
 the specification states, so they are estimates, as are the paths through
 the SRAMs. The crosstalk figures are a bound with every neighbour
 switching against (late) or with (early) its victim at once, not a
-signal-integrity analysis.
-
-What is open in release 1.4: the crosstalk bound. The signal-integrity
-ECO (`make eco_si`, plan section 16) runs on the release's database but
-is not part of it. Its rule step now routes the data nets that couple to
-each ruled clock net with it, and ends clean where it stopped in DRT-1231
-before (commit 7ba4f56). Its hold step, which repairs at FF alone, left 6
-endpoints at -19.5 ps in the window after its route and put two buffers
-on a clk_cfg to clk_core path whose setup at SS in the window fell to
--38.7 ps, so the step's setup check stopped it (record 22). The one-go
-`make signoff` on a clean clone and `signoff run --release` were not run
-for release 1.4; `--release` was run on this machine's build folder
-(above).
+signal-integrity analysis. Setup at SS is 30.8 ps below release 1.4's: the
+worst path ends at memory_address[5]_reg/D, whose delay cell the budget of
+its setup slack in the window bounded.
 
 **Release 1.3 is commit ccca1fc: the signal-integrity ECO on release
 1.2's final database.** Release 1.2 signs off, but its crosstalk bound left
@@ -235,23 +234,31 @@ the signal-integrity ECO's rule step without DRT-1231; release 1.4's
 goals of power, clock power, cells and hold buffers, and the plan's hold
 margin of 15 ps at FF, on a signed-off layout (record 22).
 
+Closed in run 23 (release 1.5): the crosstalk bound on the release
+again (hold at FF +1.8 ps and setup at SS +8.2 ps in the window), by the
+signal-integrity ECO on release 1.4's database with delay cells at the
+short endpoint pins in place of the flow's hold repair, whose buffers
+after a multi-load driver the route did not bear out; SIGNOFF PASS on
+release 1.5 and release 1.4 and every own check in one `make signoff`
+(record 23).
+
 Open:
 
-- The crosstalk bound in release 1.4: hold at FF -20.2 ps in the window at
-  118 endpoints, 56 of them SRAM inputs, where release 1.3 had +0.3 ps. The
-  signal-integrity ECO that would mend it stops at its setup check (above;
-  record 22). Crosstalk is bounded, not analysed: the bound knows no
-  switching windows, and no signal-integrity timer is on this machine.
+- Crosstalk is bounded, not analysed: the bound knows no switching
+  windows, and no signal-integrity timer is on this machine. Release 1.5
+  meets it with +1.8 ps of hold at FF in the window, and keeps the plan's
+  15 ps hold margin at factor 1 only.
 - clk_core skew at most 50 ps as `scripts/clock_tree.tcl` counts it (late
   maximum less early minimum, so the 5% derate alone gives about 30 ps).
-  Three structures were tried (record 10); release 1.4 has 83.9 ps
-  (release 1.3: 97.0 ps), and `signoff`'s own skew figure is 41.3 ps.
-- Release 1.4 has not been rebuilt on a clean clone in one `make signoff`;
-  `signoff run --release` passed on this machine's build folder (record
-  22).
+  Three structures were tried (record 10); release 1.5 has 87.6 ps
+  (release 1.4: 83.9 ps, release 1.3: 97.0 ps), and `signoff`'s own skew
+  figure is 41.0 ps.
+- Releases 1.4 and 1.5 have not been rebuilt on a clean clone in one `make
+  signoff`; their runs were in this machine's build folder (records 22
+  and 23).
 - The DRC deck has run on 181 of the 216 windows of release 1.3's GDS over
-  36 draws (record 20); on release 1.4's GDS it ran with the default draw
-  only (run 22).
+  36 draws (record 20); on the GDS of releases 1.4 and 1.5 it ran with the
+  default draw only (44 windows, runs 22 and 23).
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
   measured.
@@ -265,17 +272,24 @@ Flat timing across levels does not apply, because the macro is flat.
 
 ## Releases
 
-Release 1.4 is commit 6a5bc7a, with the hand-off views of run 22
-in handoff/ (committed at 09f5c82). `make signoff` builds its database
-from synthesis, its views, and judges it (run 22 redid no stage, since
-its build folder held the stages of 39f93eb, whose inputs are unchanged).
-The signal-integrity ECO's scripts (flow/eco_si*.tcl, `make eco_si`,
-`make signoff-si`) stay in the tree outside `make signoff` and CI: release
-1.4 does not use them, and the ECO that signed off ran as release 1.3's at
-commit ccca1fc. Releases 1.3 and earlier are built and judged at their own
-commits: a clone checked out at ccca1fc builds release 1.2's database and
-release 1.3's ECO on it, and judges both, with one `make signoff` (3 h 13
-min from an empty build folder, record 20).
+Release 1.5 is the commit that adds record 23, with the hand-off views of run 23 in
+handoff/ (committed at 59fa098). `make signoff` builds release 1.4's
+database from synthesis, the signal-integrity ECO on it (`make eco_si`),
+release 1.5's views, and judges both databases (run 23 redid no stage:
+the flow's stages were those of record 22 and the ECO ran at 438c167 with
+the same inputs). The ECO's hold step is the delay-cell step of plan
+section 16.3; release 1.3's ECO, whose hold step was the flow's
+`repair_timing -hold`, runs at its own commit ccca1fc.
+
+Release 1.4 is commit 6a5bc7a, with the hand-off views of run 22 in
+handoff/ at that commit (committed at 09f5c82). At 6a5bc7a `make signoff`
+builds its database from synthesis, its views, and judges it; the ECO's
+scripts there stop at the setup check (record 22). At later commits
+`make final` builds the same database, which `make signoff` judges as
+release 1.4 beside release 1.5. Releases 1.3 and earlier are built and
+judged at their own commits: a clone checked out at ccca1fc builds release
+1.2's database and release 1.3's ECO on it, and judges both, with one
+`make signoff` (3 h 13 min from an empty build folder, record 20).
 
 Release 1.3 is commit ccca1fc, with the hand-off views of run 18 in
 handoff/ (committed at 80d16d3) and release 1.2's in handoff/release_1_2.
@@ -351,35 +365,34 @@ It runs `signoff` on the bench, coverage and mutants, the bench's
 SET_COUNT wrap run on the RTL (`make set-wrap`, scripts/set_wrap.sh, about
 6 minutes on one thread), the flow through global placement with the scan
 chains stitched, the floorplan and scan check, and `signoff --early` on
-the globally placed database. On a clean clone of commit 6a5bc7a with an
-empty HOME it passed in 7 minutes.
+the globally placed database. On a clean clone of commit 8ed9768 with an
+empty HOME it passed in 7 min 18 s.
 
 `make signoff` builds the flow's database to GDS, through its ECO and Vt
-stages, which is the release, builds its hand-off views, and runs
-`signoff` on it (signoff/santolina.toml) and the own checks side by side:
-scan flush, reset simulation, the SET_COUNT wrap run, Vt mix, clock tree
-(skew at most 97.0 ps), hold buffers (at most 2,250), idle power (at most
-15% and 1.501 mW), the floorplan, the views and the outline against
-release 1.3's LEF. Then come the crosstalk bound, which release 1.4 does
-not meet and which is written down as a listed miss ('miss' in
-build/signoff/verdicts.txt), and the report excerpts; any FAIL fails the
-target. `RECORD=--record` writes the figures to runs/signoff.csv, and
-`RECORD=--release` applies the release bars. The stages can be run one
-at a time: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`eco`, `eco_vt` and `final`, each redone only when the content of its
-inputs changes; `make eco_si` runs the signal-integrity ECO on the final
-database and `make signoff-si` judges its database with
-signoff/santolina_si.toml; `make coupling-bound` runs the crosstalk bound
-as a check.
+stages (release 1.4), then the signal-integrity ECO on it (release 1.5),
+builds release 1.5's hand-off views, and runs `signoff` on release 1.5
+(signoff/santolina_si.toml) and on release 1.4 (signoff/santolina.toml)
+and the own checks on release 1.5 side by side: scan flush, reset
+simulation, the SET_COUNT wrap run, Vt mix, clock tree (skew at most 97.0
+ps), hold buffers (at most 2,250), idle power (at most 15% and 1.501 mW),
+the floorplan, the views and the outline against release 1.3's LEF. Then
+come the crosstalk bound, which release 1.5 must meet and release 1.4
+must fail, and the report excerpts; any FAIL fails the target (verdicts in
+build/signoff/verdicts.txt). `RECORD=--record` writes release 1.5's
+figures to runs/signoff.csv, and `RECORD=--release` applies the release
+bars. The stages can be run one at a time: `make synth`, `floorplan`,
+`place`, `cts`, `grt`, `route`, `eco`, `eco_vt`, `final` and `eco_si`,
+each redone only when the content of its inputs changes; `make
+coupling-bound` runs the crosstalk bound as a check.
 
-`make views` writes the hand-off views to build/views from the final
+`make views` writes the hand-off views to build/views from release 1.5's
 database (LEF, Liberty at SS and FF, SDC of func and shift, netlist,
 SPEF, GDS), `make check-views` and `make four-path-trial` check them, and
 `make handoff` copies the LEF, Liberty and SDC into handoff/ with a
 manifest that lists every view's size and SHA-256. The netlist, SPEF and
 GDS are never committed: `make final views` rebuilds them from the
 committed files, and the manifest gives the SHA-256 that they must have.
-handoff/ holds the views of run 22 (release 1.4), and handoff/release_1_2
+handoff/ holds the views of run 23 (release 1.5), and handoff/release_1_2
 those of run 17 (release 1.2), which no check of this commit reads. `make check-outline` compares the outline,
 pins and M8 and M9 straps of the built LEF with release 1.3's committed
 LEF, and `make check-outline-damaged` shows it failing on six damaged
