@@ -188,12 +188,39 @@ beyond the stock classes; LVS and routing are clean. The excerpts are in
 ``23_signoff_1_5.txt``, the worst paths in ``23_paths_1_5.txt`` and the
 bound in ``23_coupling_1_5.txt``; the layout is ``23_eco.png``.
 
+Release
+=======
+
+At commit f6221a1, which adds only this record, the figures and the
+documents, ``signoff run signoff/santolina_si.toml --release`` with an
+output folder of its own on the same build ended SIGNOFF PASS, 31 passed,
+nothing open, in 22 min. ``.ci/run`` on a clean clone of f6221a1 with an
+empty HOME passed in 9 min 47 s, beside the --release run.
+
+``signoff run signoff/santolina_si.toml --only drc --seed N`` then drew
+seeds 1 to 7 on the same build, three threads each, three or four at a
+time (about 11 min a draw). Every draw passed with 0 markers beyond the
+stock classes (12,022 to 15,920 markers a draw in 16 to 18 stock rules,
+noted and not judged). ``scripts/drc_windows.py`` counted the windows with
+the default draw of the ``make signoff`` run::
+
+   draw       windows  new  union
+   default         44   44     44
+   seed 1          44   30     74
+   seed 2          44   20     94
+   seed 3          44   19    113
+   seed 4          44   12    125
+   seed 5          44   12    137
+   seed 6          44    4    141
+   seed 7          44    7    148
+
 Not done or not checked
 =======================
 
 Not run: the one-go ``make signoff`` on a clean clone with an empty build
 folder (release 1.5's ECO ran in this build folder on the database of
-record 22); DRC draws with another --seed on release 1.5's GDS. The
+record 22); DRC draws past seed 7 on release 1.5's GDS (68 of the 216
+windows not drawn). The
 endpoint u_engine.low_sum[0]_reg/SI was left at +1.5 ps in the window
 before the route, under the step's 3 ps aim, since its budget of setup at
 SS was taken as the 100 ps default (the pin is not in the budget's list,

@@ -25,9 +25,9 @@ columns at the SRAMs' input pins in the north row and at registers.*
 
 ## Status
 
-**Release 1.5 is the commit that adds record 23: the signal-integrity
-ECO on release 1.4's final database, signed off (SIGNOFF PASS on release
-1.5 and on release 1.4) with every own check passing, the crosstalk bound
+**Release 1.5 is commit f6221a1: the signal-integrity ECO on release
+1.4's final database, signed off (SIGNOFF PASS on release 1.5 and on
+release 1.4) with every own check passing, the crosstalk bound
 included.**
 
 Release 1.4 (commit 6a5bc7a) is release 1.3's RTL with SET_VALID mended,
@@ -60,7 +60,10 @@ pins and the outline are release 1.4's (the LEF's outline, 243 pins and
 The figures below come from run 23: `make signoff RECORD=--record` at
 commit 59fa098 in a build folder of this machine (not a clean clone),
 whose flow stages ran from synthesis on the RTL of commit 39f93eb (record
-22) and whose ECO ran at commit 438c167 (record 23).
+22) and whose ECO ran at commit 438c167 (record 23). At commit f6221a1,
+which adds only the record, the figures and the documents, `signoff run
+signoff/santolina_si.toml --release` with an output folder of its own on
+the same build ended SIGNOFF PASS, 31 passed, nothing open (22 min).
 
 | Target | Limit | Release 1.5 (run 23) | Source | Release 1.4 (run 22) |
 |---|---|---|---|---|
@@ -76,7 +79,7 @@ whose flow stages ran from synthesis on the RTL of commit 39f93eb (record
 | Clock insertion, clk_core; clk_cfg | under 300 ps (plan) | 261.8; 242.7 ps | scripts/clock_tree.tcl | 262.4; 244.7 ps |
 | clk_core skew | 50 ps (plan); at most 97.0 ps (release 1.3's) | 87.6 ps: plan missed, bar met | scripts/clock_tree.tcl | 83.9 ps |
 | Outline, pins, straps | release 1.3's LEF | equal | make check-outline | equal |
-| Routing, LVS, DRC | clean | 0 router markers, LVS clean, 0 DRC markers beyond the stock classes | signoff | same |
+| Routing, LVS, DRC | clean | 0 router markers, LVS clean, 0 DRC markers beyond the stock classes in 8 draws, 148 of 216 windows | signoff, --seed | 0 router markers, LVS clean, DRC default draw |
 | Static IR drop, VDD; VSS | 3% per rail | 2.50%; 2.19% | signoff ir | 2.50%; 2.19% |
 | Standard-cell power, TT, workload | release 1.4: at most 15.57 mW | 14.317 mW (27.109 mW with the SRAMs) | signoff power, goal | 14.343 mW |
 | Clock network power | release 1.4: at most 5.849 mW | 3.650 mW | signoff power, goal | 3.681 mW |
@@ -256,9 +259,10 @@ Open:
 - Releases 1.4 and 1.5 have not been rebuilt on a clean clone in one `make
   signoff`; their runs were in this machine's build folder (records 22
   and 23).
-- The DRC deck has run on 181 of the 216 windows of release 1.3's GDS over
-  36 draws (record 20); on the GDS of releases 1.4 and 1.5 it ran with the
-  default draw only (44 windows, runs 22 and 23).
+- The DRC deck has run on 148 of the 216 windows of release 1.5's GDS over
+  8 draws, with 0 markers beyond the stock classes (record 23); on release
+  1.4's GDS with the default draw only (44 windows, run 22), and on
+  release 1.3's on 181 over 36 draws (record 20).
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
   measured.
@@ -272,7 +276,7 @@ Flat timing across levels does not apply, because the macro is flat.
 
 ## Releases
 
-Release 1.5 is the commit that adds record 23, with the hand-off views of run 23 in
+Release 1.5 is commit f6221a1, with the hand-off views of run 23 in
 handoff/ (committed at 59fa098). `make signoff` builds release 1.4's
 database from synthesis, the signal-integrity ECO on it (`make eco_si`),
 release 1.5's views, and judges both databases (run 23 redid no stage:
@@ -365,8 +369,8 @@ It runs `signoff` on the bench, coverage and mutants, the bench's
 SET_COUNT wrap run on the RTL (`make set-wrap`, scripts/set_wrap.sh, about
 6 minutes on one thread), the flow through global placement with the scan
 chains stitched, the floorplan and scan check, and `signoff --early` on
-the globally placed database. On a clean clone of commit 8ed9768 with an
-empty HOME it passed in 7 min 18 s.
+the globally placed database. On a clean clone of commit f6221a1 with an
+empty HOME it passed in 9 min 47 s, beside other runs.
 
 `make signoff` builds the flow's database to GDS, through its ECO and Vt
 stages (release 1.4), then the signal-integrity ECO on it (release 1.5),
