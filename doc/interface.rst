@@ -58,8 +58,9 @@ sample_out_valid is low.
 
 The slave takes one transaction at a time. A write needs both AW and W,
 which may arrive in either order, and is answered on B. A read is answered
-on R. From the clock in which AWVALID or WVALID is high, no read is taken
-until that write is answered, so a master must not hold back a write's
+on R. From the second clock in which AWVALID or WVALID is high, no read is
+taken until that write is answered (a read whose ARREADY rose on the edge
+before is taken in the first), so a master must not hold back a write's
 second half for a read.
 The ready outputs are low during a cfg reset. Only addr[11:0] is decoded,
 and s_axi_awprot and s_axi_arprot are not present.
