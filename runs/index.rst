@@ -97,4 +97,8 @@ stage it reached. Slack is at SS with 5% OCV and 30 ps uncertainty.
         cells; release 1.5           both                                FF; +1.8 ps    router   configs; 209 delay cells
                                      configs                             in the window  markers  at 209 endpoints, 95 ruled
                                                                                                  clock nets, 21 Vt swaps
+   24   Release 1.5 from    50c5128  sign-off,     +116.0      0         +15.0 ps at    0        one make signoff, 3 h 15
+        empty in one make            clean clone,                        FF; +1.8 ps    router   min, SIGNOFF PASS on both
+        signoff                      one go                              in the         markers  configs; --release passes;
+                                                                         window                  databases equal run 23's
    ===  ==================  =======  ============  ==========  ========  =============  =======  ==========================

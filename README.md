@@ -64,6 +64,14 @@ whose flow stages ran from synthesis on the RTL of commit 39f93eb (record
 which adds only the record, the figures and the documents, `signoff run
 signoff/santolina_si.toml --release` with an output folder of its own on
 the same build ended SIGNOFF PASS, 31 passed, nothing open (22 min).
+Run 24 then rebuilt both releases on a clean clone of commit 50c5128
+(which changes only documents after f6221a1) with an empty build folder:
+one `make signoff` (3 h 15 min) built release 1.4's database from
+synthesis, the ECO on it and release 1.5's views, equal to the committed
+ones, with every verdict passing, and its databases are byte for byte run
+23's, so every figure below is also run 24's; `signoff run
+signoff/santolina_si.toml --release` on that build ended SIGNOFF PASS, 31
+passed, nothing open (14 min, record 24).
 
 | Target | Limit | Release 1.5 (run 23) | Source | Release 1.4 (run 22) |
 |---|---|---|---|---|
@@ -79,7 +87,7 @@ the same build ended SIGNOFF PASS, 31 passed, nothing open (22 min).
 | Clock insertion, clk_core; clk_cfg | under 300 ps (plan) | 261.8; 242.7 ps | scripts/clock_tree.tcl | 262.4; 244.7 ps |
 | clk_core skew | 50 ps (plan); at most 97.0 ps (release 1.3's) | 87.6 ps: plan missed, bar met | scripts/clock_tree.tcl | 83.9 ps |
 | Outline, pins, straps | release 1.3's LEF | equal | make check-outline | equal |
-| Routing, LVS, DRC | clean | 0 router markers, LVS clean, 0 DRC markers beyond the stock classes in 8 draws, 148 of 216 windows | signoff, --seed | 0 router markers, LVS clean, DRC default draw |
+| Routing, LVS, DRC | clean | 0 router markers, LVS clean, 0 DRC markers beyond the stock classes in 28 draws, 178 of 216 windows (record 24) | signoff, --seed | 0 router markers, LVS clean, DRC default draw |
 | Static IR drop, VDD; VSS | 3% per rail | 2.50%; 2.19% | signoff ir | 2.50%; 2.19% |
 | Standard-cell power, TT, workload | release 1.4: at most 15.57 mW | 14.317 mW (27.109 mW with the SRAMs) | signoff power, goal | 14.343 mW |
 | Clock network power | release 1.4: at most 5.849 mW | 3.650 mW | signoff power, goal | 3.681 mW |
@@ -245,6 +253,13 @@ after a multi-load driver the route did not bear out; SIGNOFF PASS on
 release 1.5 and release 1.4 and every own check in one `make signoff`
 (record 23).
 
+Closed in run 24: releases 1.4 and 1.5 rebuilt from an empty build folder
+in one `make signoff` on a clean clone of 50c5128 (3 h 15 min): databases
+byte for byte run 23's, views equal to the committed ones, SIGNOFF PASS on
+both configurations, every own check passing, and `--release` on release
+1.5's configuration passing with nothing open; 20 more DRC draws on
+release 1.5's GDS (record 24).
+
 Open:
 
 - Crosstalk is bounded, not analysed: the bound knows no switching
@@ -256,12 +271,11 @@ Open:
   Three structures were tried (record 10); release 1.5 has 87.6 ps
   (release 1.4: 83.9 ps, release 1.3: 97.0 ps), and `signoff`'s own skew
   figure is 41.0 ps.
-- Releases 1.4 and 1.5 have not been rebuilt on a clean clone in one `make
-  signoff`; their runs were in this machine's build folder (records 22
-  and 23).
-- The DRC deck has run on 148 of the 216 windows of release 1.5's GDS over
-  8 draws, with 0 markers beyond the stock classes (record 23); on release
-  1.4's GDS with the default draw only (44 windows, run 22), and on
+- The DRC deck has run on 178 of the 216 windows of release 1.5's GDS over
+  28 draws, with 0 markers beyond the stock classes (records 23 and 24);
+  the last five draws added no window, and 33 of the 38 undrawn windows
+  lie in the macro row or at the die's west and east edges. On release
+  1.4's GDS it ran with the default draw only (44 windows, run 22), and on
   release 1.3's on 181 over 36 draws (record 20).
 - The dynamic drop at the clk_core edge is estimated at 82 to 126 mV with
   the decap (plan, section 13.2), above 5% of the supply; it is not
@@ -283,7 +297,10 @@ release 1.5's views, and judges both databases (run 23 redid no stage:
 the flow's stages were those of record 22 and the ECO ran at 438c167 with
 the same inputs). The ECO's hold step is the delay-cell step of plan
 section 16.3; release 1.3's ECO, whose hold step was the flow's
-`repair_timing -hold`, runs at its own commit ccca1fc.
+`repair_timing -hold`, runs at its own commit ccca1fc. A clean clone of
+50c5128 (documents only after f6221a1) with an empty build folder ran one
+`make signoff` in 3 h 15 min with every verdict passing; its databases
+and views equal run 23's (record 24).
 
 Release 1.4 is commit 6a5bc7a, with the hand-off views of run 22 in
 handoff/ at that commit (committed at 09f5c82). At 6a5bc7a `make signoff`
