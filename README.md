@@ -386,8 +386,8 @@ It runs `signoff` on the bench, coverage and mutants, the bench's
 SET_COUNT wrap run on the RTL (`make set-wrap`, scripts/set_wrap.sh, about
 6 minutes on one thread), the flow through global placement with the scan
 chains stitched, the floorplan and scan check, and `signoff --early` on
-the globally placed database. On a clean clone of commit f6221a1 with an
-empty HOME it passed in 9 min 47 s, beside other runs.
+the globally placed database. On a clean clone of commit c54733f with an
+empty HOME it passed in 11 min 34 s.
 
 `make signoff` builds the flow's database to GDS, through its ECO and Vt
 stages (release 1.4), then the signal-integrity ECO on it (release 1.5),
